@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] diodes.tcl]
 file mkdir $build_dir/grt
 
 # Read the repaired tree at both corners
@@ -12,6 +13,9 @@ read_sdc $sdc_file
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 run_hook estimates
+
+# Diodes at the SRAM edges, before the first routes
+place_macro_diodes $antenna_cell
 
 # Route with the lower layers held back
 set_routing_layers -signal $route_layers
