@@ -178,6 +178,7 @@ own-checks: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) scan-shift NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) reset-x RESET_NETLIST=$(BUILD)/final/$(DESIGN).v
 	$(MAKE) check-topmetal2 TOPMETAL2_GDS=$(FINAL_GDS)
+	$(MAKE) check-antenna
 	$(PYTHON) scripts/check_clocks.py $(BUILD)/final
 
 signoff: $(FINAL_DEF) $(FINAL_GDS)
@@ -209,3 +210,24 @@ $(TOPMETAL2_CASE): tests/topmetal2_lines.py
 
 check-topmetal2: $(TOPMETAL2_GDS)
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(TOPMETAL2_GDS) --layer-properties $(KLAYOUT_TECH)/sg13g2.lyp
+
+# Antenna ratios with diodes counted from the layer that joins them, from a stricter copy of the
+# kit's deck that the check writes into the build folder. The test layout's two unprotected gates must
+# be flagged and its other two not.
+ANTENNA_DECK := $(KLAYOUT_TECH)/drc/rule_decks/antenna.drc
+ANTENNA_CASE := $(BUILD)/tests/antenna_gates.gds
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-antenna check-antenna-case
+
+$(ANTENNA_CASE): tests/antenna_gates.py
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) tests/antenna_gates.py $@
+
+check-antenna-case: $(ANTENNA_CASE)
+	$(KLAYOUT_PYTHON) scripts/check_antenna.py $(ANTENNA_CASE) --kit-deck $(ANTENNA_DECK) --top antenna_gates \
+	  --work $(BUILD)/tests/antenna --threads 1 --expect 0,150
+
+check-antenna: $(FINAL_GDS) check-antenna-case
+	$(KLAYOUT_PYTHON) scripts/check_antenna.py $(FINAL_GDS) --kit-deck $(ANTENNA_DECK) --top $(DESIGN) \
+	  --work $(BUILD)/checks/antenna --threads $(ANTENNA_THREADS)

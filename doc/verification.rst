@@ -39,6 +39,11 @@ Running the checks
    * - ``make check-topmetal2 TOPMETAL2_GDS=FILE``
      - TopMetal2 spacing by the kit's rule TM2.bR
      - A GDS of the placed DEF unless ``TOPMETAL2_GDS`` is given
+   * - ``make check-antenna``
+     - Antenna ratios layer by layer, with a diode counted only from the
+       layer that joins it
+     - ``build/final/zurna_hag.gds``; ``check-antenna-case`` runs it on a
+       test layout first
 
 The placed netlist (``build/place/zurna_hag.v``) and the GDS of the placed DEF
 (``build/place/zurna_hag.gds``) are written by make when they are older than
@@ -125,6 +130,34 @@ and checks a small layout of six pairs of TopMetal2 lines, two of which break
 the rule (10 um and 10 um, and 10 um and 2 um, each 3 um apart over 100 um). The
 other four stay just inside it (narrow lines, a 40 um run, a 6 um space, two
 lines of exactly 5 um).
+
+Antenna ratios
+--------------
+
+The sign-off's antenna check and the router's own check judge the routed
+database, where an SRAM is an abstract: they see its pins, not the gates and
+wires behind them. The kit's KLayout antenna deck reads the GDS, cells and
+macros included, but it clears a gate of the cumulative rule Ant.b once any
+diffusion shares its net, even where only a higher metal joins the two and the
+gate stands unprotected while the lower metal is etched.
+
+``check-antenna`` writes a stricter copy of the kit's deck into the build
+folder, from the kit's own file at each run, and runs it on the GDS. In the
+copy a layer's metal counts towards a gate's cumulative ratio unless a diode is
+joined to the gate at that layer or below; the rules for protected gates
+(Ant.e, Ant.f) then have nothing left to judge. The check stops if the kit's
+deck no longer holds the text that the copy replaces, if KLayout fails or
+stops before its last rule, or if it writes no report. It fails on any item of
+Ant.a, Ant.b, Ant.c or Ant.d. The items carry no ratio, so each counts as a
+miss. The deck takes about an hour on the final GDS, so CI runs only the
+test layout; ``make signoff`` runs both.
+
+``make check-antenna-case`` writes and checks a layout of four gates of
+0.13 x 1.0 um, each on a 0.2 um Metal2 wire: 400 um with no diode (flagged),
+50 um with no diode (passes), 400 um with a diode joined on Metal1 (passes),
+and 400 um with a diode that only a Metal3 jumper joins (flagged). It passes
+only when exactly the first and last are flagged on Metal2. The kit's deck as
+shipped flags only the first.
 
 Results
 -------
