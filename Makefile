@@ -181,8 +181,11 @@ own-checks: $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) check-antenna
 	$(PYTHON) scripts/check_clocks.py $(BUILD)/final
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; exit $$status
 
 check-placed-cells: $(PLACE_DEF) $(BUILD)/lib/approved_cells.txt
