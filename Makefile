@@ -169,24 +169,40 @@ signoff-layout: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -D build=$(BUILD) --out $(BUILD)/signoff/layout
 
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
-.PHONY: signoff-layout signoff own-checks
+# `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
+# fails, and the failed ones are listed at the end.
+OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks
+.PHONY: signoff-layout signoff signoff-whole own-checks $(addprefix own-,$(OWN_CHECKS))
+
+own-floorplan:
+	$(MAKE) check-floorplan
+own-cells: $(FINAL_DEF) $(BUILD)/lib/approved_cells.txt
+	$(PYTHON) scripts/check_cells.py $(FINAL_DEF) --approved $(BUILD)/lib/approved_cells.txt --list $(BUILD)/final/cells.txt
+own-equiv: $(FINAL_DEF)
+	$(MAKE) equiv-final NETLIST=$(BUILD)/final/$(DESIGN).v
+own-scan: $(FINAL_DEF)
+	$(MAKE) scan-shift NETLIST=$(BUILD)/final/$(DESIGN).v
+own-reset: $(FINAL_DEF)
+	$(MAKE) reset-x RESET_NETLIST=$(BUILD)/final/$(DESIGN).v
+own-topmetal2: $(FINAL_GDS)
+	$(MAKE) check-topmetal2 TOPMETAL2_GDS=$(FINAL_GDS)
+own-antenna: $(FINAL_GDS)
+	$(MAKE) check-antenna
+own-clocks: $(FINAL_DEF)
+	$(PYTHON) scripts/check_clocks.py $(BUILD)/final
 
 own-checks: $(FINAL_DEF) $(FINAL_GDS)
-	$(MAKE) check-floorplan
-	$(PYTHON) scripts/check_cells.py $(FINAL_DEF) --approved $(BUILD)/lib/approved_cells.txt --list $(BUILD)/final/cells.txt
-	$(MAKE) equiv-final NETLIST=$(BUILD)/final/$(DESIGN).v
-	$(MAKE) scan-shift NETLIST=$(BUILD)/final/$(DESIGN).v
-	$(MAKE) reset-x RESET_NETLIST=$(BUILD)/final/$(DESIGN).v
-	$(MAKE) check-topmetal2 TOPMETAL2_GDS=$(FINAL_GDS)
-	$(MAKE) check-antenna
-	$(PYTHON) scripts/check_clocks.py $(BUILD)/final
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; $(MAKE) own-$$check || failed="$$failed $$check"; done; \
+	echo "own checks failed:$${failed:- none}"; test -z "$$failed"
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+signoff-whole: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
+
+signoff: signoff-whole own-checks
 
 check-placed-cells: $(PLACE_DEF) $(BUILD)/lib/approved_cells.txt
 	$(PYTHON) scripts/check_cells.py $(PLACE_DEF) --approved $(BUILD)/lib/approved_cells.txt --list $(BUILD)/place/cells.txt

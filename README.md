@@ -83,7 +83,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 | `make check-floorplan` | Holds the placed DEF to the floorplan and scan targets |
 | `make signoff-function` | `signoff run` of the function checks |
 | `make final gds` | Clock tree, routing, fill and GDS |
-| `make signoff` | The whole sign-off and the project's own checks, from a clean checkout |
+| `make -k -j2 signoff` | The whole sign-off and the project's own checks side by side, from a clean checkout; `SIGNOFF_FLAGS=--record` adds the run to `runs/signoff.csv` |
 
 `build/` holds every result and is never committed.
 
