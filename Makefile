@@ -89,6 +89,17 @@ $(PLACE_IMAGE): $(BUILD)/stamps/picture.sum
 	if convert $@ -colors 32 PNG8:$@.small 2> /dev/null; then mv $@.small $@; else rm -f $@.small; fi
 	@ls -l $@
 
+# picture of the routed layout, made on demand and committed with the run that made it
+LAYOUT_IMAGE := doc/images/layout.png
+.PHONY: picture-final
+
+picture-final: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) STAGE=final IMAGE=$(LAYOUT_IMAGE) openroad -no_init -exit flow/picture.tcl \
+	  > $(BUILD)/final/picture.log 2>&1
+	if convert $(LAYOUT_IMAGE) -colors 32 PNG8:$(LAYOUT_IMAGE).small 2> /dev/null; then \
+	  mv $(LAYOUT_IMAGE).small $(LAYOUT_IMAGE); else rm -f $(LAYOUT_IMAGE).small; fi
+	@ls -l $(LAYOUT_IMAGE)
+
 check-floorplan: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF) $(addprefix --lef ,$(LAYOUT_LEFS))
 
@@ -96,30 +107,34 @@ check-floorplan: $(PLACE_DEF)
 CTS_DEF := $(BUILD)/cts/$(DESIGN).def
 GRT_DEF := $(BUILD)/grt/$(DESIGN).def
 ROUTE_DEF := $(BUILD)/route/$(DESIGN).def
+ECO_DEF := $(BUILD)/eco/$(DESIGN).def
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS := $(BUILD)/final/$(DESIGN).gds
 STAGE_SCRIPTS := flow/settings.tcl flow/clocks.tcl flow/report.tcl
 INPUTS_cts = $(PLACE_DEF) flow/cts.tcl $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc) $(LIBRARY) $(HOOKS_cts)
 INPUTS_grt = $(CTS_DEF) flow/global_route.tcl flow/diodes.tcl $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc) $(LIBRARY) $(HOOKS_grt)
 INPUTS_route = $(GRT_DEF) flow/route.tcl $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc) $(LIBRARY) $(HOOKS_route)
-INPUTS_final = $(ROUTE_DEF) flow/final.tcl $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc) $(LIBRARY) $(HOOKS_place)
+INPUTS_eco = $(ROUTE_DEF) flow/eco.tcl flow/diodes.tcl $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc) $(LIBRARY)
+INPUTS_final = $(ECO_DEF) flow/final.tcl $(STAGE_SCRIPTS) $(wildcard constraints/*.sdc) $(LIBRARY) $(HOOKS_place)
 CELL_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 GDS_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 COMMAND_gds = $(KLAYOUT_PYTHON) scripts/merge_gds.py
 INPUTS_gds = $(FINAL_DEF) scripts/merge_gds.py $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(LAYOUT_LEFS) $(CELL_LAYOUTS) \
   $(GDS_MAP)
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 cts: $(CTS_DEF)
 grt: $(GRT_DEF)
 route: $(ROUTE_DEF)
+eco: $(ECO_DEF)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 $(BUILD)/stamps/cts.sum: $(PLACE_DEF)
 $(BUILD)/stamps/grt.sum: $(CTS_DEF)
 $(BUILD)/stamps/route.sum: $(GRT_DEF)
-$(BUILD)/stamps/final.sum: $(ROUTE_DEF)
+$(BUILD)/stamps/eco.sum: $(ROUTE_DEF)
+$(BUILD)/stamps/final.sum: $(ECO_DEF)
 $(BUILD)/stamps/gds.sum: $(FINAL_DEF)
 
 $(FINAL_GDS): $(BUILD)/stamps/gds.sum

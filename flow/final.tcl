@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 file mkdir $build_dir/final
 
-# Read the routed design
+# Read the routed design after its electrical ECO
 read_corners
-read_db $build_dir/route/$design.odb
+read_db $build_dir/eco/$design.odb
 set block [ord::get_db_block]
 
 # Fill the rows
