@@ -56,6 +56,7 @@ STAGE_REPORT = for mode in func shift; do for corner in slow fast; do \
 COMMAND_cts = $(LAYOUT_VERSION): $(LAYOUT) flow/cts.tcl, reports in both modes at both corners
 COMMAND_grt = $(LAYOUT_VERSION): $(LAYOUT) flow/global_route.tcl, reports in both modes at both corners
 COMMAND_route = $(LAYOUT_VERSION): $(LAYOUT) flow/route.tcl, reports in both modes at both corners
+COMMAND_eco = $(LAYOUT_VERSION): $(LAYOUT) flow/eco.tcl
 COMMAND_final = $(LAYOUT_VERSION): $(LAYOUT) flow/final.tcl, reports in both modes at both corners
 
 $(CTS_DEF): $(BUILD)/stamps/cts.sum
@@ -72,6 +73,10 @@ $(ROUTE_DEF): $(BUILD)/stamps/route.sum
 	@mkdir -p $(@D)
 	$(HOOKED_RUN) -log $(@D)/route.log flow/route.tcl
 	$(call STAGE_REPORT,route)
+
+$(ECO_DEF): $(BUILD)/stamps/eco.sum
+	@mkdir -p $(@D)
+	$(LAYOUT_RUN) -log $(@D)/eco.log flow/eco.tcl
 
 $(FINAL_DEF): $(BUILD)/stamps/final.sum
 	@mkdir -p $(@D)
