@@ -277,7 +277,8 @@ prints one line for each check, and fails on any miss.
 Last run
 --------
 
-The run below placed the netlist of 161,274 instances (reorder depth 4) with
+The run below is that of commit 8d9aca6 (runs/002), the first placement. It
+placed the netlist of 161,274 instances (reorder depth 4) with
 ``make floorplan place THREADS=8``. The floorplan, placement and report took
 under a minute together. Timing is at the slow corner (1.08 V, 125 C) with
 ``constraints/func.sdc``, ideal clocks and placement parasitics, before any
@@ -342,3 +343,7 @@ judged before the clock tree.
 
 .. image:: images/placement.png
    :width: 380
+
+Later runs, through the clock tree, routing, the electrical ECO and fill, are
+recorded in ``runs/``; the picture of the routed layout is
+``images/layout.png``.

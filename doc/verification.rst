@@ -4,9 +4,17 @@ Zurna-HAG verification
 Zurna-HAG is checked by its self-checking testbench on the RTL and by the
 sign-off command, which runs that testbench on the netlists and also checks
 equivalence, timing, the layout and the physical rules. A few properties of the
-netlist and the layout are left to the project. The four checks on this page
-cover them. Each is a make target, each runs in a few seconds to a few minutes,
-and each was seen to fail on a bad input.
+netlist and the layout are left to the project. The checks on this page cover
+them. Each is a make target, each runs in a few seconds to a few minutes (the
+antenna check of the final GDS in about 75), and each was seen to fail on a
+bad input. The floorplan check is described in ``doc/floorplan.rst``, the cell
+list check in ``scripts/check_cells.py`` and the clock check in
+``scripts/check_clocks.py``; ``make own-checks`` runs them all on the final
+layout.
+
+The constraints set no ``set_max_transition -clock_path``, so there is no
+clock-slew check of the project's own; the sign-off's clocks check judges
+clock-pin slew.
 
 Every check writes into the build folder (``BUILD``, by default ``build``) and
 stops make with an error unless it finds its own pass line. A missing file, a
@@ -162,10 +170,8 @@ shipped flags only the first.
 Results
 -------
 
-These figures come from one build of commit ``b4d52bb``: 162,667 cells after
-synthesis, and 178,016 instances with 31,346 scan flops after placement and
-scan stitching, run with 4 threads. The times are wall-clock times of runs on a shared
-machine, so they varied between runs.
+On the final layout of commit d8b5fa6, in ``make -k -j2 signoff`` from a
+clean checkout with 4 threads (runs/006), every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -173,31 +179,36 @@ machine, so they varied between runs.
    * - Check
      - Input
      - Result
-     - Time
-   * - ``equiv``
-     - Synthesized netlist
-     - Equivalent, 12 macros compared at their pins
-     - 32 to 45 s
+   * - ``check-floorplan``
+     - Placed DEF
+     - 13 rules pass; utilization 63.9% before the tree
+   * - cell list
+     - Final DEF
+     - Every instance approved, fill, ties and diodes included
    * - ``equiv-final``
-     - Placed netlist
-     - Equivalent with ``scan_en`` at 0
-     - 34 to 40 s
+     - Final netlist
+     - Equivalent with ``scan_en`` at 0, in 95 s
    * - ``scan-shift``
-     - Placed netlist
+     - Final netlist
      - 32 chains pass, chains 0 to 30 of 1,008 or 1,009 flops, chain 31 of 86
-     - 6 s to trace, 6 to 9 s to simulate 4,179 cycles
-   * - ``reset-x-rtl``
-     - RTL
+   * - ``reset-x``
+     - RTL and final netlist
      - No control output unknown
-     - 1 s
-   * - ``reset-x-netlist``
-     - Synthesized netlist
-     - No control output unknown
-     - 1 s
    * - ``check-topmetal2``
-     - GDS of the placed DEF
+     - Final GDS
      - 0 TopMetal2 shapes, pass
-     - 8 s for the GDS, 1 s to check
+   * - ``check-antenna``
+     - Test layout, then final GDS
+     - Test layout: the two bare gates flagged and no other. Final GDS: 0
+       items, in 75 minutes
+   * - ``check_clocks.py``
+     - Final database, both modes and corners
+     - Insertion 2.575 ns at slow, port registers within 76 ps, SRAM clock
+       pins leading by 0.204 to 0.346 ns at slow
+
+The times of earlier runs on the placed design of commit ``b4d52bb`` were 32 to
+45 s for ``equiv``, 6 s to trace and 6 to 9 s to simulate the scan chains, and
+1 s for each reset run.
 
 Each check was then run once on a bad input made for it.
 
@@ -227,19 +238,18 @@ Each check was then run once on a bad input made for it.
      - The six line pairs above
      - ``space 3.000 um along 100.000 um`` for each of the two bad pairs,
        ``FAIL 2 TM2.bR violations``
+   * - ``check-antenna``
+     - The test layout of four gates checked as a design, and with the wrong
+       expectation (only the first gate)
+     - ``FAIL 12 antenna items over the ratios`` (two gates on six layers
+       each); ``FAIL gates flagged on Metal2 at x [0.0, 150.0] um, where
+       those at [0.0] must be``
 
 Open items
 ----------
 
-The stitched netlist fails the reset check. ``make reset-x-netlist
-RESET_NETLIST=build/place/zurna_hag.v`` finds 31 of the 32 ``scan_out`` bits
-unknown at every sample after the reset (``RESET FAIL 6200 unknown samples``).
-The scan step ends most chains on a flop without a reset (for example
-``g_chain[15].u_decoder.port_data[53]`` on chain 0), whose value stays unknown
-in functional mode while the chain inputs carry unknown data. Before stitching
-``scan_out`` is driven low. Either the scan step ends each chain on a flop
-with a reset, or ``scan_out`` is gated low outside shift mode. The RTL and the
-synthesized netlist pass.
-
-The routed netlist and GDS do not exist yet, so ``equiv-final``,
-``scan-shift`` and ``check-topmetal2`` were run on the placed database only.
+None of the checks on this page fails on the final layout. Earlier, the
+stitched netlist failed the reset check, with ``scan_out`` unknown after reset,
+until the scan step ended each chain on a flop with a reset (commit
+234adfa); the routed netlist and GDS
+now exist, and every check runs on them.

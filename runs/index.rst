@@ -5,10 +5,14 @@ Each row is one run of the flow on the commit named. Timing is setup at the
 slow corner (1.08 V, 125 C) in the functional mode with 5% derates and
 0.23 ns uncertainty. Placement rows use placement parasitics and ideal
 clocks, so hold is not judged there. Rows from the clock tree on use extracted
-parasitics and give hold at the fast corner. Area is the standard-cell area
-with scan flops, macros and fill excluded. Overflow counts global-route edges
+parasitics and give hold at the fast corner. Area is the design area of the
+flow's report: standard cells with scan flops, and on rows from the clock tree
+on also the twelve macros; fill is excluded. Overflow counts global-route edges
 over their adjusted capacity, none over the real track count. DRC counts the
 router's own rule markers.
+
+``signoff.csv`` holds the sign-off's figures of run 8. The sign-off writes it
+(``make -k -j2 signoff SIGNOFF_FLAGS=--record``); it is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +94,25 @@ router's own rule markers.
      - 0
      - 4,809,649
      - Second whole sign-off
+   * - 7
+     - a9c89c2
+     - GDS
+     - 162,322
+     - +0.202
+     - 0
+     - +0.099
+     - 12
+     - 0
+     - 4,833,795
+     - Third whole sign-off (stopped, out of memory)
+   * - 8
+     - d8b5fa6
+     - GDS
+     - 162,322
+     - +0.202
+     - 0
+     - +0.072
+     - 12
+     - 0
+     - 4,833,853
+     - Third whole sign-off: SIGNOFF PASS
