@@ -15,6 +15,35 @@ own checks side by side.
 The clone of a run holds no copy of the locked limits beside it, so ``lock``
 reads N/A there; it passes in the project folder (runs/005).
 
+Layout of 6eba49e, whole
+------------------------
+
+Before the diodes, the whole sign-off was started on the layout of 6eba49e
+(``signoff run signoff/zurna_hag.toml -j 8``) to see DRC and LVS on a final
+layout for the first time. A first start read a stale build folder holding the
+layout of 061f858 and stopped with the netlist naming errors of runs/004; it
+was ended and run again on the right folder. That run was ended by hand after
+about 65 minutes, during LVS, rtl, routing, ir and the timing audits, to leave
+memory for the layouts below. Its checks that had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, size, coverage, placement, structure, grid,
+       crossings, equiv, macros, parasitics, electrical, corners, power,
+       gatesim
+     - pass
+   * - slack
+     - 39 of 39
+   * - drc
+     - **pass, 3 of 3** (front end, back end, wells; 3,677 s), the first DRC
+       verdict on a final layout
+   * - antenna
+     - 1 net, the pending item of runs/005 (358.84 at ``u_output.g_memory[3]``
+       ``B_ADDR[3]``)
+
 Layout of a9c89c2
 -----------------
 
@@ -57,6 +86,13 @@ each SRAM input over 0.54 ns in front of its pin, repairs the rest with a 5%
 margin, routes only the touched nets again and stops if a pin stays over. On
 this layout it buffered two SRAM inputs, resized five cells, added one buffer
 and routed 15 nets again.
+
+A first version of the stage, run on a copy of the routed database of this
+layout, repaired with ``repair_design`` alone. It mended the capacitance pin but
+left the SRAM address pin at 0.62 ns: the repair resized its driver, an
+``o21ai_1`` far from the pin, and warned that only a stronger driver or a
+buffer near the pin would cure it. The stage therefore buffers slow SRAM
+inputs in front of their pins first.
 
 Layout of d8b5fa6
 -----------------

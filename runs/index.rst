@@ -93,7 +93,7 @@ router's own rule markers.
      - 17
      - 0
      - 4,809,649
-     - Second whole sign-off
+     - Second whole sign-off; third whole sign-off (DRC pass, stopped in LVS)
    * - 7
      - a9c89c2
      - GDS

@@ -33,8 +33,8 @@ named, in the functional mode, with 5% derates and 0.23 ns setup uncertainty.
 | Clock insertion delay | at most 3.0 ns, SRAM pins included | 2.575 ns (`clk`), SRAM pins 2.089 ns, `reg_clk` 0.699 ns (flow); sign-off clocks 16 of 16, clock slew 80 ps | d8b5fa6 |
 | Port registers near the mean arrival | within 300 ps | 76 ps (`clk`), 7 ps (`reg_clk`) (flow); sign-off port skew 89 ps | d8b5fa6 |
 | Throughput | 1 space point per cycle, all 16 chains | 1.0 points per cycle, 0 hits lost | sign-off goals, d8b5fa6 |
-| Latency | at most 20 cycles | 15 cycles alone, 20 at the worst case of the input contract | bench `test=latency`; sign-off goals, d8b5fa6 |
-| Reorder depth | 4 to 16, planned 12 | 4 | runs/001 |
+| Latency | at most 20 cycles | 15 cycles alone, 20 at the worst case of the input contract (bench `test=latency`, 1a3291d); 20 cycles in the sign-off's goals (d8b5fa6) | 1a3291d; d8b5fa6 |
+| Reorder depth | 4 to 16, planned 12 | 4 (the choice is in runs/001) | d8b5fa6 |
 | Size | about 105,000 instances | 162,310 synthesized cells, 201,339 placed cells without fill | d8b5fa6 |
 | Outline | about 3:2, 62% at RTL freeze | die 2263.20 x 3364.20 um (7,613,857 um2), core 2202.72 x 3303.72 um at 62.0% (66.4% after the tree, repair and diodes) | 6eba49e; d8b5fa6 |
 | Static IR drop | at most 3% per rail | 0.109% (1.31 mV), fed over the TopMetal1 pins | d8b5fa6 |
@@ -64,24 +64,25 @@ Open, and not judged by any check that was run:
 
 - **Density.** The sign-off's DRC did not check density, and the layout has no
   metal or active fill. The chip's fill step must cover the block.
-- **Size.** 162,310 synthesized cells against about 105,000 planned, even at
-  the smallest accepted reorder depth (runs/001). The limit of the
+- **Size.** 162,310 synthesized cells (d8b5fa6) against about 105,000 planned,
+  even at the smallest accepted reorder depth (runs/001). The limit of the
   specification's lock, 210,000, is met.
 - **SRAM internals.** DRC and LVS read the SRAM macros as the kit's black
   boxes. The kit's extra DRC rules were not run.
 - **Equivalence.** The sign-off's rtl check rests 90 of 96,606 compare points
-  (`u_depth.carried`) on random simulation. The project's own equivalence
+  (`u_depth.carried`) on random simulation (d8b5fa6). The project's own equivalence
   check of the final netlist is a complete proof.
 - **Power.** Glitch power is left out, and the IR drop is static with ideal
   supplies at the TopMetal1 pins.
-- **Margins.** The SRAM clock pins lead their capture flops by 0.204 to
-  0.346 ns at the slow corner and by 0.057 to 0.157 ns at the fast one. Hold
-  at the fast corner is +0.085 ns at sign-off. Global routing leaves 12 edges
-  over their adjusted capacity, none short of real tracks.
+- **Margins** (d8b5fa6). The SRAM clock pins lead their capture flops by
+  0.204 to 0.346 ns at the slow corner and by 0.057 to 0.157 ns at the fast
+  one. Hold at the fast corner is +0.085 ns at sign-off. Global routing leaves
+  12 edges over their adjusted capacity, none short of real tracks.
 - **CI time.** CI builds the layout at full size and runs the early and
-  layout sign-off checks, about 90 minutes. It does not run the whole sign-off
-  (73 minutes and up to about 35 GB) or the antenna check of the final GDS (75
-  minutes); `make signoff` runs both.
+  layout sign-off checks (86 minutes for the CI run that landed 54fb410). It
+  does not run the whole sign-off (73 minutes and up to about 35 GB on
+  d8b5fa6) or the antenna check of the final GDS (75 minutes on d8b5fa6);
+  `make signoff` runs both.
 
 The constraints set no `set_max_transition -clock_path`, so the project has no
 clock-slew check of its own. The sign-off's clocks check holds clock-pin slew
@@ -102,7 +103,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the early sign-off and the sign-off's layout and slack checks (about 90 minutes) |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the early sign-off and the sign-off's layout and slack checks (86 minutes when it landed 54fb410) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the nine testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
