@@ -96,3 +96,8 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline frozen with the RTL: 2263.20 x 3364.20 um, 62% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 7613858
