@@ -219,6 +219,17 @@ signoff-whole: $(FINAL_DEF) $(FINAL_GDS)
 
 signoff: signoff-whole own-checks
 
+# The kit's DRC with its extra rules, which a whole run of a block this size leaves out. It reads the
+# final GDS through a copy of the configuration with extra_rules set, in a folder of its own.
+EXTRA_RULES_DIR := $(BUILD)/signoff/extra_rules
+.PHONY: signoff-extra-rules
+
+signoff-extra-rules: $(FINAL_GDS)
+	@mkdir -p $(EXTRA_RULES_DIR)/config
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_RULES_DIR)/config/$(DESIGN).toml
+	grep -qx 'extra_rules = true' $(EXTRA_RULES_DIR)/config/$(DESIGN).toml
+	signoff run $(EXTRA_RULES_DIR)/config/$(DESIGN).toml --only drc -D build=$(BUILD) --out $(EXTRA_RULES_DIR)/run $(SIGNOFF_FLAGS)
+
 check-placed-cells: $(PLACE_DEF) $(BUILD)/lib/approved_cells.txt
 	$(PYTHON) scripts/check_cells.py $(PLACE_DEF) --approved $(BUILD)/lib/approved_cells.txt --list $(BUILD)/place/cells.txt
 
