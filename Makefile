@@ -145,9 +145,12 @@ $(FINAL_GDS): $(BUILD)/stamps/gds.sum
 include tools/flow.mk
 
 # cell list
-CELLS_INPUT ?= $(SYNTH_NETLIST)
+# The exit check of the final layout: every instance, fill, tie and antenna cells included, must be an
+# approved cell or one of the two SRAMs. It reads what is built and builds nothing, so that a sign-off
+# fault can plant a removed cell in a copy of the layout. CELLS_INPUT takes a netlist or another DEF.
+CELLS_INPUT ?= $(FINAL_DEF)
 
-check-cells: $(BUILD)/lib/approved_cells.txt
+check-cells:
 	$(PYTHON) scripts/check_cells.py $(CELLS_INPUT) --approved $(BUILD)/lib/approved_cells.txt \
 	  --list $(BUILD)/cells.txt
 
@@ -192,7 +195,7 @@ OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks
 own-floorplan:
 	$(MAKE) check-floorplan
 own-cells: $(FINAL_DEF) $(BUILD)/lib/approved_cells.txt
-	$(PYTHON) scripts/check_cells.py $(FINAL_DEF) --approved $(BUILD)/lib/approved_cells.txt --list $(BUILD)/final/cells.txt
+	$(MAKE) check-cells
 own-equiv: $(FINAL_DEF)
 	$(MAKE) equiv-final NETLIST=$(BUILD)/final/$(DESIGN).v
 own-scan: $(FINAL_DEF)

@@ -60,6 +60,14 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# The exit check of the cell list, which must fail on a routed design that holds a removed cell
+[[fault]]
+name = "removed_cell"
+build = "python3 tests/faults/plant_removed_cell.py build/final/zurna_hag.def"
+command = "make -s check-cells"
+says = "outside the approved list"
+needs = ["build/final/zurna_hag.def"]
+
 [decks]
 extra_rules = false
 
