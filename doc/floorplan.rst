@@ -7,7 +7,8 @@ column of eight calibration tables, the reorder field, and the merge and FIFO
 region. The layout scripts in ``flow/`` derive the outline, every region and
 the macro places from the synthesized netlist, so ``make floorplan`` gives a
 new floorplan after each synthesis. The figures on this page are those of the
-run recorded in the last section.
+runs named beside them: the outline and regions are those of commit 6eba49e,
+which froze the outline with the RTL, and the final layout keeps them.
 
 Outline
 -------
@@ -24,24 +25,25 @@ tall as it is wide.
    * - Quantity
      - Value
    * - Instances in the netlist
-     - 161,274
+     - 162,322
    * - Flops, each counted as a scan flop
-     - 30,163
+     - 31,346
    * - Cell area with scan flops
-     - 3,200,505 um2
+     - 3,272,898 um2
    * - Macro area (8 x 416.64 x 191.34, 4 x 685.49 x 219.77)
      - 1,240,360 um2
    * - Core area, (cells + macros) / 0.62
-     - 7.16 mm2
+     - 7.28 mm2
    * - Core, width x height
-     - 2185.44 x 3277.26 um
+     - 2202.72 x 3303.72 um
    * - Die, with a margin of 30.24 um
-     - 2245.92 x 3337.74 um
+     - 2263.20 x 3364.20 um (7,613,857 um2)
 
 The margin of 30.24 um is a whole number of sites (0.48 um), rows (3.78 um)
 and Metal1 to Metal5 tracks (0.48 um in x, 0.42 um in y), so the rows and
 tracks start on the cells' grid. The 20 um macro halos lie in the remaining
-38%, and the cells fill the area outside the macros and halos to 57.5%.
+38%, and the cells fill the area outside the macros and halos to 57.6%. The
+specification holds the die to this outline from the RTL freeze on.
 
 Regions
 -------
@@ -62,23 +64,23 @@ and the register bridge are left to the placer.
      - Width (um)
    * - Input strip
      - ``chain_decoder``, ``chain_rebase``, lane queues
-     - 702,712
-     - 372.5
+     - 701,756
+     - 368.6
    * - Table column
      - Eight ``table_ram``, the rest of each ``cal_lane`` in its channel
-     - 238,262
+     - 237,969
      - 416.64 + 2 x 20 = 456.64
    * - Reorder field
      - Sixteen ``reorder_buffer``
-     - 1,187,131
-     - 777.0 (the rest, against 629.7 needed)
+     - 1,222,510
+     - 798.1 (the rest, against 642.0 needed)
    * - FIFO and merge
      - ``merge_tree``, ``depth_unit``, ``output_fifo``
-     - 590,907
+     - 599,639
      - 579.4
    * - Placed by connection
      - ``reg_file``, ``reg_bridge``, sync and trigger ports
-     - 481,495
+     - 511,024
      -
 
 The FIFO region is set by its geometry, not its area: two turned slices of
@@ -92,8 +94,8 @@ Tables
 The core height is cut into eight lane bands, lane 0 at the north, so that
 lane l lies beside chains 2l and 2l+1. Each ``table_ram`` stands unrotated at
 the top of its band with its pins on the bottom edge, which faces a channel
-that holds the lane's own logic. A lane band of 409.7 um leaves a channel of
-178.3 um between the halos. Stacked SRAMs with 40 um channels failed global
+that holds the lane's own logic. A lane band of 413.0 um leaves a channel of
+181.6 um between the halos. Stacked SRAMs with 40 um channels failed global
 routing on this kit, so you should keep this channel well above that if the
 outline shrinks.
 

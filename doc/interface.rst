@@ -488,8 +488,8 @@ Register map
      - 0
      - Bits 9:0 points held in the output stage (FIFO and output
        registers, at most 516), bits 31:16 chains holding the merge
-   * - 0x0100 + 0x20c + 4k
-     - counter k of chain c
+   * - 0x0100 + 32 × c + 4 × k
+     - counter k of chain c (c = 0 to 15, k = 0 to 6)
      - RW
      - 0
      - See below; a write of any value clears the counter
@@ -521,7 +521,8 @@ Counters of each chain, 32 bits, saturating at 0xFFFFFFFF:
    * - 6
      - reorder drops
 
-Addresses 0x0100 + 0x20c + 0x1C (k = 7) are unmapped.
+Addresses 0x0100 + 32 × c + 28 (k = 7) are unmapped. For example, counter 6 of
+chain 9 is at 0x0100 + 0x0120 + 0x0018 = 0x0238.
 
 Where requests meet
 -------------------
