@@ -239,3 +239,47 @@ at the slow corner. With 5% derate, 0.23 ns uncertainty and setup, about
 0.5 ns remain, so each DOUT bit is captured in a register at its pin with no
 logic between. ``A_DLY`` and ``B_DLY`` are tied high, the BIST inputs are tied
 inactive and the bit masks are all ones.
+
+Floorplan and clocking of the final layout
+------------------------------------------
+
+The outline, regions, macro places, pins, power grid and scan chains of the
+final layout are given in *Zurna-HAG floorplan*, with the run that made each
+figure. The die is 2263.20 x 3364.20 um, frozen with the RTL at commit
+6eba49e.
+
+``clk`` enters at the middle of the north edge and drives one tree of
+``sg13g2_buf_2`` to ``sg13g2_buf_8`` cells, rooted in an ``sg13g2_buf_8``, with
+at most eight loads to a buffer, to every register and clock gate. The target
+lead of the SRAM pins is 0.30 ns at the slow corner. The tree builder is kept off the SRAMs.
+Each SRAM clock pin is fed instead by a buffer of its own at the macro edge,
+hung on the tree net that makes the pin arrive ahead of the flops that capture
+its read data, because the read path has only about 0.5 ns to spare and the
+lead is added to it. ``reg_clk`` enters at the south edge and drives a small
+tree to its 86 registers. The figures below are the flow's, on the final
+layout of commit d8b5fa6 with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk`` insertion, latest register
+     - 2.575 ns
+     - 1.063 ns
+   * - ``clk`` mean arrival at the registers
+     - 2.104 ns
+     - 0.885 ns
+   * - SRAM clock pins, latest
+     - 2.089 ns
+     - 0.915 ns
+   * - SRAM lead over the capture flops
+     - 0.204 to 0.346 ns
+     - 0.057 to 0.157 ns
+   * - ``reg_clk`` insertion, latest register
+     - 0.699 ns
+     - 0.287 ns
+   * - Port registers from the mean arrival, ``clk``
+     - within 76 ps
+     - within 52 ps
