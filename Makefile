@@ -143,6 +143,7 @@ $(FINAL_GDS): $(BUILD)/stamps/gds.sum
 	  2>&1 | tee $(@D)/gds.log
 
 include tools/flow.mk
+include tools/handoff.mk
 
 # cell list
 # The exit check of the final layout: every instance, fill, tie and antenna cells included, must be an
@@ -189,7 +190,7 @@ signoff-layout: $(FINAL_DEF)
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
 # `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
 # fails, and the failed ones are listed at the end.
-OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks
+OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views
 .PHONY: signoff-layout signoff signoff-whole own-checks $(addprefix own-,$(OWN_CHECKS))
 
 own-floorplan:
@@ -208,6 +209,8 @@ own-antenna: $(FINAL_GDS)
 	$(MAKE) check-antenna
 own-clocks: $(FINAL_DEF)
 	$(PYTHON) scripts/check_clocks.py $(BUILD)/final
+own-views: $(FINAL_DEF)
+	$(MAKE) handoff-check
 
 own-checks: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -217,7 +220,8 @@ own-checks: $(FINAL_DEF) $(FINAL_GDS)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-whole: $(FINAL_DEF) $(FINAL_GDS)
+# The whole run holds the committed hand-off views to the ones that make handoff builds.
+signoff-whole: $(FINAL_DEF) $(FINAL_GDS) handoff
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_FLAGS)
 
 signoff: signoff-whole own-checks

@@ -68,6 +68,23 @@ command = "make -s check-cells"
 says = "outside the approved list"
 needs = ["build/final/zurna_hag.def"]
 
+# hand-off views, committed under views/ and built by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built = "$build/handoff/*.csv"
+
 [decks]
 extra_rules = false
 
