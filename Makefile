@@ -168,6 +168,7 @@ cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
 include tools/bench.mk
+include tests/tests.mk
 
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

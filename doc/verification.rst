@@ -58,6 +58,23 @@ The placed netlist (``build/place/zurna_hag.v``) and the GDS of the placed DEF
 the placement. Once the design is routed, give the routed netlist and GDS
 instead. In CI, give ``equiv-final`` the last netlist of the flow.
 
+Cell list
+---------
+
+The exit check of the approved cell list is ``make check-cells``. It reads the
+final DEF (``build/final/zurna_hag.def``), lists every instance with its cell,
+fill, decap, tie and antenna cells included, prints the count of each cell,
+and fails on any instance that is neither on the approved list of
+``build/lib/approved_cells.txt`` nor one of the two SRAM macros. The list is
+derived from the kit's library by ``scripts/derive_library.py``. Give
+``CELLS_INPUT`` to check another DEF or a Verilog netlist. The target builds
+nothing, so it runs on whatever layout the build folder holds.
+
+The sign-off configuration holds a fault (``removed_cell``) that turns one
+placed ``sg13g2_nand2_1`` of a copy of the final DEF into ``sg13g2_mux4_1``,
+which the approved list leaves out, and requires ``make check-cells`` to fail
+with ``outside the approved list``. Every whole sign-off run plants it.
+
 Equivalence
 -----------
 
@@ -182,7 +199,7 @@ clean checkout with 4 threads (runs/006), every check passed:
    * - ``check-floorplan``
      - Placed DEF
      - 13 rules pass; utilization 63.9% before the tree
-   * - cell list
+   * - ``check-cells``
      - Final DEF
      - Every instance approved, fill, ties and diodes included
    * - ``equiv-final``
@@ -244,6 +261,84 @@ Each check was then run once on a bad input made for it.
      - ``FAIL 12 antenna items over the ratios`` (two gates on six layers
        each); ``FAIL gates flagged on Metal2 at x [0.0, 150.0] um, where
        those at [0.0] must be``
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant draw leaves six survivors, the same in every run since
+commit f4376d3. None of them is killed by the sign-off's testbench. One is
+killed by an own test, and the other five cannot change an output for any
+input that *Zurna-HAG interface* allows. The design and the draw stay as they
+are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 4
+     - ``increment`` of counter 4 of chain 0 loses its reset
+     - Equivalent within the reset rules, see below
+   * - 16
+     - ``data_out`` of the request synchronizer loses its reset
+     - Equivalent within the reset rules
+   * - 29
+     - ``pushed_term_valid`` of reorder buffer 9 loses its reset
+     - Equivalent within the reset rules
+   * - 91
+     - ``latest_valid`` of the merge tree loses its reset
+     - Equivalent within the reset rules
+   * - 96
+     - ``~request_level`` stuck at 1 in ``request_rise`` of the register
+       bridge
+     - Equivalent within the register protocol, see below
+   * - 104
+     - ``count != '1`` stuck at 1 in counter 6 of chain 9, so the counter
+       wraps instead of saturating
+     - The same change of the counter statement is killed by
+       ``make check-counter-saturation``, see below
+
+**Lost resets.** Each of the four registers is loaded at every ``clk`` edge
+from registers or inputs that are themselves held in reset (the chain events,
+the request level of the register side, the reorder buffer's push and the
+merge tree's offers). *Zurna-HAG interface*, Resets, requires both clocks to
+run during either reset and ``rst_n`` to stay low for at least 200 ns, which is
+25 ``clk`` cycles. The mutated register therefore holds its reset value from
+the second ``clk`` edge of the reset on, and what it holds before that edge
+reaches no output while the reset lasts. The proof that the sign-off tries
+starts from zeros and has no reset pulse of its own, so it cannot see this.
+A reset shorter than two ``clk`` cycles, or one with the clock stopped, would
+tell the mutant apart, and the specification excludes both.
+
+**Request edge.** Without ``~request_level`` the register side reloads
+``write_hold``, ``address_hold`` and ``wdata_hold`` from the pins in every
+``reg_clk`` cycle of a request until ``reg_ack`` or the returning acknowledge
+is seen, instead of only at the rising edge of the level. The request level
+and the start of the core access are unchanged. *Zurna-HAG interface*,
+Register port, requires ``reg_write``, ``reg_addr`` and ``reg_wdata`` to hold
+while ``reg_req`` is high, and a reload needs the sampled request high, so
+every reload takes the values that are already held. Only a requester that breaks the
+handshake could tell the mutant apart.
+
+**Counter saturation.** A counter reaches 0xFFFFFFFF only after 2\ :sup:`32`
+events, which no testbench run of the sign-off reaches, and that testbench may
+not reach inside the design. ``make check-counter-saturation`` runs an own
+testbench (``tests/counter_saturation_tb.sv``) in Verilator. It preloads
+counter 2 (errors) of chain 9 to 0xFFFFFFFA by a hierarchical force, sends 53
+packets with bad parity on chain 9, and must read 0xFFFFFFFD after 3 of them,
+0xFFFFFFFF after 13 and again after all 53, and 0 after a write. It runs once
+on the RTL, where it must pass, and once on a copy of ``rtl/reg_file.sv`` in
+which the saturation condition is replaced by 1, where it must fail. All 112
+counters share that statement. The draw placed the mutant in counter 6 (reorder
+drops), whose events take a full output stage to produce, so the test drives
+the error counter of the same chain instead.
+
+On the RTL the test passes. On the copy it reads 0x00000007 where it expects
+0xFFFFFFFF, and the target prints ``RTL: PASS, mutant without saturation:
+killed``. The target was also seen to fail on a bad input: on a tree whose
+statement no longer matches it prints ``FAIL: the mutation changed nothing``,
+and with the mutated statement in place of the RTL it prints ``RTL: FAIL``.
 
 Open items
 ----------
