@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=contention",
       "+test=ordering",
       "+test=references",
       "+test=errors",

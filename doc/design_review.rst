@@ -151,4 +151,16 @@ Second review
      - The interface defines a held hit, keeps 20 cycles for hits that wait
        only in their lane, and adds one cycle per hit that passes ahead at the
        merge.
-     - ``test=latency`` with no chain holding
+     - ``test=latency`` with no chain holding, ``test=contention``
+
+The contention run, added after the RTL freeze, showed that the first wording
+of R2-5 counted too few hits. It counted only hits of other chains at earlier
+or equal times, but a hit also waits for its own chain's earlier hits and for
+hits already in transit ahead of it, which the merge never lets it overtake.
+With that wording 112 of the run's 1,088 points were over their bounds by up
+to 7 cycles, and an ideal merge that passes one hit a cycle was over by up to
+4, so no design could have met it. *Zurna-HAG interface*, Latency and
+throughput, now counts every point that the framer takes after the hit's 20th
+cycle. The same run showed that a burst on every chain can lose hits as
+counted reorder drops within the input contract, which the interface now
+states.

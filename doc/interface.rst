@@ -209,6 +209,15 @@ packets (rounded down) in any window of n cycles. Within this contract no hit
 is lost in the calibration lanes. A chain that breaks it may lose hits, and
 each lost hit is counted as a lane drop of that chain.
 
+The contract does not keep hits from being lost at the merge. The output takes
+one point a cycle, which is exactly the sum of the chains' average rates, so
+when every chain bursts at once the backlog drains only as the chains fall
+below their limit. A chain whose hits carry later times than the others' then
+waits at the merge, and once its buffer of D hits and its pushed hit are full
+a further hit is dropped and counted as a reorder drop (see Release). With
+D = 4, every chain at its limit and the chains starting a few cycles apart,
+the contention run of the testbench loses 9 of its 1,112 hits this way.
+
 Rebase to tile time
 -------------------
 
@@ -397,12 +406,17 @@ samples ``chain_valid`` to the edge at which the framer takes the point. It is
   and 2l+1 share lane l, which serves one hit a cycle, taking the two chains in
   turn when both have hits waiting);
 - in the merge, for another chain's bound or earlier hit (it is then *held*);
-- in the merge, while hits of other chains with earlier or equal times take
-  their turn ahead of it (each such hit costs at most one cycle).
+- in the merge, while other hits leave ahead of it: hits of other chains with
+  earlier or equal times, earlier hits of its own chain that wait there too,
+  and hits that were already in transit ahead of it in a merge stage, which it
+  never overtakes (see Release). Each such hit costs at most one cycle.
 
 With ``sp_ready`` high and no chain holding, a hit that waits only in its lane
 reaches the framer within 20 cycles for any input within the contract. A hit
-that is also passed by k hits at the merge reaches it within 20 + k cycles.
+that also waits in the merge reaches the framer within 20 + k cycles, where k
+is the number of points that the framer takes after the hit's 20th cycle and
+before the hit. So the output never idles while a hit older than 20 cycles is
+inside the block. When all 16 chains deliver at once, k can reach about 75.
 
 Register port
 -------------

@@ -262,6 +262,39 @@ Each check was then run once on a bad input made for it.
        each); ``FAIL gates flagged on Metal2 at x [0.0, 150.0] um, where
        those at [0.0] must be``
 
+Latency under contention
+------------------------
+
+The testbench run ``test=contention`` checks the latency bound of *Zurna-HAG
+interface*, Latency and throughput, with ``sp_ready`` high and no chain
+holding. Its sections send one hit on every chain in the same cycle, and every
+chain at the limit of the input contract at once, with equal times, with
+chains starting a few cycles apart, with staggered times and with both chains
+of each lane out of step. For a point sampled at edge S and taken at edge T,
+the testbench counts k as the points that the framer takes at edges S + 20 to
+T - 1, and requires T - S to lie between 15 and 20 + k. The check therefore
+fails exactly when the output idles while a point has been inside the block
+for 20 cycles or more. In the sections where chains start apart or carry
+staggered times a point may be dropped, but only when its chain's reorder drop
+counter, read at the end of the run, counts it. The sections at equal times
+must lose no point.
+
+On the RTL of commit f4376d3 all 1,088 bounded points meet their bound, with
+k up to 75, the largest latency 95 cycles and no idle output cycle while a
+point was overdue. Nine of the 1,112 points are dropped, each counted as a
+reorder drop of its chain (chains 0, 1, 2, 4, 6, 13 and 14). The run takes
+0.7 s in Verilator.
+
+The first version of the run held each point to 20 + k with k counted by the
+reference model as the hits of other chains at earlier or equal times, the
+wording that *Zurna-HAG interface* had then. 112 points were over that bound by
+up to 7 cycles, and the model's own ideal merge was over it by up to 4, so the
+wording was corrected (*Zurna-HAG design review*, R2-5). The check was seen to
+fail twice on a bad input: with the drop flag taken off one dropped point
+(``chain 4 lost 0 droppable points but counted 1 drops``), and with
+``sp_ready`` low for four cycles in an equal-time section (``point 58 took 22
+cycles, allowed 15 to 20 + k = 20``, 29 errors).
+
 Surviving mutants
 -----------------
 

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zurna_model import (  # noqa: E402
-    CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, TYPE_CONFIG,
+    BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, TYPE_CONFIG,
     COUNTERS, LANE_DROPS, REORDER_DROPS,
     ID, CHAIN_ENABLE, REORDER_WINDOW, LATENESS_LIMIT, IDLE_TIMEOUT,
     DRIFT_MIN, DEPTH_FACTOR, STATUS, SETTINGS,
@@ -195,6 +195,110 @@ def latency():
             for chain in range(CHAINS):
                 hit(case, chain, time, rng.randrange(256), pixels[chain][step])
         case.wait(80)
+    case.finish()
+    return case
+
+
+def contract_schedule(count, start=0):
+    """Earliest cycles at which a chain can send count packets within the input contract"""
+    cycles = []
+    cycle = start
+    while len(cycles) < count:
+        if all(len(cycles) - first + 1 <= BURST + (cycle - cycles[first] + 1) // 16
+               for first in range(len(cycles))):
+            cycles.append(cycle)
+        cycle += 1
+    return cycles
+
+
+def contend(case, rng, pixels, plan):
+    """Send each chain's planned packets, given as cycle from now and time, then drain"""
+    # Wait first, because the contract counts over case cycles, which stop
+    # during the drain before.
+    case.wait(100)
+    case.contended = True
+    last = max(cycle for packets in plan.values() for cycle, _ in packets)
+    for offset in range(last + 1):
+        for chain in sorted(plan):
+            for step, (cycle, time) in enumerate(plan[chain]):
+                if cycle == offset:
+                    hit(case, chain, time, rng.randrange(256), pixels[chain][step % len(pixels[chain])])
+        case.wait(1)
+    case.contended = False
+    case.drain()
+
+
+# latency bound of 20 + k, with k counted by the testbench at the output
+def contention():
+    rng = random.Random(20)
+    case = Case("contention", drain=1000, seed=20)
+    pixels = choose_pixels(rng, 6)
+    load_pixels(case, rng, pixels)
+    settings(case, chain_enable=0)
+    base = 0x0000_A000_0000
+    sync_all(case, rng, base)
+    case.trigger(tile_clock(base, case) - 100)
+    case.wait(20)
+    case.hold = 300
+
+    # Serve each chain alone first, so that every lane next takes its even
+    # chain first whatever its turn after the reset.
+    case.message("one lone hit on every chain")
+    case.latency = (15, 15)
+    for chain in range(CHAINS):
+        hit(case, chain, tile_clock(base, case), rng.randrange(256), pixels[chain][0])
+        case.wait(30)
+    case.drain()
+
+    case.message("sixteen chains in one cycle at equal times, even chains first in each lane")
+    now = tile_clock(base, case) + 100
+    contend(case, rng, pixels, {chain: [(0, now)] for chain in range(CHAINS)})
+
+    case.message("lone hits on the even chains, then sixteen chains at equal times, odd chains first")
+    for chain in range(0, CHAINS, 2):
+        hit(case, chain, tile_clock(base, case), rng.randrange(256), pixels[chain][1])
+        case.wait(30)
+    case.drain()
+    now = tile_clock(base, case) + 100
+    contend(case, rng, pixels, {chain: [(0, now)] for chain in range(CHAINS)})
+    case.latency = (0, 0)
+
+    case.message("every chain at the contract's limit, equal times")
+    now = tile_clock(base, case) + 100
+    contend(case, rng, pixels, {chain: [(cycle, now + cycle) for cycle in contract_schedule(12)]
+                                for chain in range(CHAINS)})
+
+    # Chains that start late or carry later times wait at the merge, where a
+    # full buffer may drop a hit as a reorder drop.
+    case.message("every chain at the contract's limit, chain 15 starting first")
+    case.flags = MAY_DROP
+    now = tile_clock(base, case) + 100
+    contend(case, rng, pixels, {chain: [(cycle, now + cycle)
+                                        for cycle in contract_schedule(8, 2 * (CHAINS - 1 - chain))]
+                                for chain in range(CHAINS)})
+
+    case.message("every chain at the contract's limit, times staggered within each cycle")
+    now = tile_clock(base, case) + 100
+    ranks = rng.sample(range(CHAINS), CHAINS)
+    contend(case, rng, pixels, {chain: [(cycle, now + CHAINS * cycle + ranks[chain])
+                                        for cycle in contract_schedule(8)]
+                                for chain in range(CHAINS)})
+    base += CHAINS * contract_schedule(8)[-1]
+
+    case.message("both chains of every lane at the contract's limit, one behind the other")
+    now = tile_clock(base, case) + 100
+    plan = {}
+    for lane in range(CHAINS // 2):
+        leader = 2 * lane + lane % 2
+        plan[leader] = [(cycle, now + cycle) for cycle in contract_schedule(8)]
+        plan[leader ^ 1] = [(cycle, now + cycle) for cycle in contract_schedule(8, 1 + lane % 4)]
+    contend(case, rng, pixels, plan)
+    case.flags = 0
+
+    case.message("every chain at the contract's limit for 400 cycles, equal times")
+    now = tile_clock(base, case) + 100
+    contend(case, rng, pixels, {chain: [(cycle, now + cycle) for cycle in contract_schedule(30)]
+                                for chain in range(CHAINS)})
     case.finish()
     return case
 
@@ -1140,6 +1244,7 @@ def merge_floors(case, rng, pixels, time):
 CASES = {
     "workload": workload,
     "latency": latency,
+    "contention": contention,
     "ordering": ordering,
     "references": references,
     "errors": errors,

@@ -1,6 +1,8 @@
 """Zurna-HAG reference model"""
 
+import heapq
 import os
+from collections import deque
 
 CHAINS = 16
 REORDER_DEPTH = 4
@@ -67,6 +69,15 @@ TRIGGER_SLACK = 2
 
 # earliest edge after the packet at which a hit can leave the merge
 MERGE_LEAVE = 8
+
+# latency of a hit that waits for nothing, and the bound for one that waits
+# only in its lane, with sp_ready high and no chain holding
+LONE_LATENCY = 15
+LANE_LATENCY = 20
+
+# A negative latency_max of -n allows n + k cycles, where the testbench counts
+# k at the output.
+COUNTED_BOUND = -LANE_LATENCY
 
 # space point flag bits
 TIME_FAULT_BIT = 123
@@ -176,6 +187,11 @@ class Group:
         self.flags = flags
         self.latency = latency
         self.values = []
+        self.segment = 0
+        self.section = ""
+        self.contended = False
+        self.outside = False
+        self.ideal = 0
 
 
 class Case:
@@ -202,6 +218,11 @@ class Case:
         self.epoch = 0
         self.triggers = {}
         self.drains = []
+        self.contended = False
+        self.section = ""
+        self.ready_mode = 1
+        self.stall_kinds = []
+        self.lane_packets = []
         self.reset_state()
 
     # core reset state
@@ -230,10 +251,12 @@ class Case:
         self.cycle += cycles
 
     def message(self, text):
+        self.section = text
         self.emit(f"M {self.cycle} {text}")
 
     # register port
     def write(self, address, data):
+        self.check_quiet_lanes()
         self.emit(f"R {self.cycle} W {address:04x} {data & WORD_MASK:08x}")
         self.queued += 1
         address &= 0xFFFC
@@ -285,6 +308,7 @@ class Case:
             expect = self.expected_read(address)
         if alternative is None:
             alternative = expect
+        self.check_quiet_lanes()
         self.queued += 1
         bound = "" if limit is None else f" {limit}"
         self.emit(f"R {self.cycle} C {address:04x} {expect & WORD_MASK:08x} "
@@ -319,13 +343,20 @@ class Case:
                   f"{alternative & WORD_MASK:08x}")
         self.quiet()
         if kind in (0, 2):
+            self.stall_kinds[-1] = "reset"
             self.core_reset_model()
+
+    def check_quiet_lanes(self):
+        # A table access can take a lane cycle from a hit.
+        if self.contended:
+            raise CaseError("register access during a contention section")
 
     # barriers
     def quiet(self):
         self.cycle += 1
         self.emit(f"Q {self.cycle}")
         self.stalls += 1
+        self.stall_kinds.append("quiet")
         for address, version in self.pending:
             version.start_max = min(version.start_max, self.cycle + 4)
         self.pending = []
@@ -335,6 +366,7 @@ class Case:
         self.cycle += 1
         self.emit(f"D {self.cycle}")
         self.stalls += 1
+        self.stall_kinds.append("drain")
         self.drains.append(self.cycle)
 
     # resets
@@ -355,10 +387,12 @@ class Case:
         which = 3 if register_side else 1
         self.emit(f"X {self.cycle} {nanoseconds} {which} {int(junk)}")
         self.stalls += 1
+        self.stall_kinds.append("reset")
         self.core_reset_model()
 
     # chain side
     def ready(self, mode, probability=0):
+        self.ready_mode = mode
         self.emit(f"K {self.cycle} {mode} {probability}")
 
     def sync(self, chains, local, time):
@@ -420,6 +454,8 @@ class Case:
             counters[CONFIG_REPLIES] += 1
         else:
             counters[PACKETS] += 1
+            lane_packet = [self.cycle, chain, self.stalls, self.epoch, None]
+            self.lane_packets.append(lane_packet)
             pixel = pixel_id(chain, chip, channel)
             time, fault = self.rebase(chain, stamp)
             if fault:
@@ -437,11 +473,23 @@ class Case:
                     raise CaseError(f"two hits of pixel {pixel:03x} at time {time:010x}")
                 group = Group(len(self.groups), chain, self.cycle, pixel, time, fault, adc,
                               self.epoch, self.hold, self.flags, self.latency)
+                group.segment = self.stalls
+                lane_packet[4] = group
+                if self.contended:
+                    self.check_contended(group)
                 self.keys[key] = group
                 self.groups.append(group)
         number = group.number if group else -1
         self.emit(f"P {self.cycle} {chain} {data:016x} {number}")
         return group
+
+    def check_contended(self, group):
+        if self.settings[CHAIN_ENABLE] != 0:
+            raise CaseError("contention section with chains that may hold")
+        if self.ready_mode != 1:
+            raise CaseError("contention section without sp_ready high")
+        group.contended = True
+        group.section = self.section
 
     # counters
     def check_counters(self, chains=range(CHAINS), counters=range(TIME_FAULTS + 1)):
@@ -480,6 +528,7 @@ class Case:
                 for start, end in broken:
                     if start <= group.cycle <= end + 64:
                         group.flags |= MAY_DROP
+                        group.outside = True
 
     def resolve(self, group):
         versions = self.table[group.pixel]
@@ -532,8 +581,93 @@ class Case:
                                           outside=outside, saturated=saturated))
         group.values = sorted(values)
 
+    # waits at the merge
+    def lane_arrivals(self):
+        """Cycle in which its lane serves each hit"""
+        arrival = {}
+        blocks = {}
+        for packet in self.lane_packets:
+            blocks.setdefault((packet[3], packet[2]), []).append(packet)
+        epoch = None
+        for (block_epoch, _), packets in sorted(blocks.items()):
+            # The interface leaves open which chain a lane takes first after a
+            # reset, so the model takes the even one, and the cases serve
+            # each chain alone once before their first contention.
+            if block_epoch != epoch:
+                epoch = block_epoch
+                last_odd = [True] * (CHAINS // 2)
+            queues = [deque() for _ in range(CHAINS)]
+            index = 0
+            cycle = packets[0][0]
+            while index < len(packets) or any(queues):
+                while index < len(packets) and packets[index][0] == cycle:
+                    queues[packets[index][1]].append(packets[index][4])
+                    index += 1
+                for lane in range(CHAINS // 2):
+                    even, odd = queues[2 * lane], queues[2 * lane + 1]
+                    if even and (not odd or last_odd[lane]):
+                        served = even.popleft()
+                        last_odd[lane] = False
+                    elif odd:
+                        served = odd.popleft()
+                        last_odd[lane] = True
+                    else:
+                        continue
+                    if served is not None:
+                        arrival[served.number] = cycle
+                cycle += 1
+        return arrival
+
+    def ideal_merge(self, members, arrival):
+        """Release cycle of each hit in a merge that passes the earliest hit each cycle"""
+        reference = members[0].time
+
+        def rank(group):
+            if group.fault:
+                return (0, arrival[group.number], 0)
+            offset = ((group.time - reference + (1 << 39)) & TIME_MASK) - (1 << 39)
+            return (1, offset, group.chain)
+
+        coming = sorted(members, key=lambda group: (arrival[group.number], group.number))
+        waiting = []
+        release = {}
+        index = 0
+        cycle = arrival[coming[0].number]
+        while index < len(coming) or waiting:
+            while index < len(coming) and arrival[coming[index].number] <= cycle:
+                heapq.heappush(waiting, (rank(coming[index]), coming[index].number))
+                index += 1
+            if waiting:
+                release[heapq.heappop(waiting)[1]] = cycle
+            cycle += 1
+        return release
+
+    def mark_contention(self):
+        """Mark contended hits for the bound counted at the output, and estimate their latency"""
+        contended = [group for group in self.groups if group.contended]
+        if not contended:
+            return
+        arrival = self.lane_arrivals()
+        for segment in sorted({group.segment for group in contended}):
+            before = [group.segment for group in self.groups if group.segment < segment]
+            if before and "drain" not in self.stall_kinds[max(before):segment]:
+                raise CaseError("contention section with earlier hits still in flight")
+            members = [group for group in self.groups if group.segment == segment]
+            release = self.ideal_merge(members, arrival)
+            for group in members:
+                if not group.contended:
+                    continue
+                if group.outside or group.flags & MAY_VANISH:
+                    raise CaseError(f"contended point {group.number} outside the input contract")
+                group.ideal = LONE_LATENCY + release[group.number] - group.cycle
+                group.latency = (LONE_LATENCY, COUNTED_BOUND)
+                # Leave room for a merge that is slower than the ideal one.
+                if group.hold < group.ideal + LANE_LATENCY:
+                    raise CaseError(f"point {group.number} may leave after its hold")
+
     def finalize(self):
         self.check_contract()
+        self.mark_contention()
         for group in self.groups:
             self.resolve(group)
 
@@ -545,8 +679,18 @@ class Case:
     def summary(self):
         either = sum(1 for group in self.groups if len(group.values) > 1)
         optional = sum(1 for group in self.groups if group.flags & (MAY_DROP | MAY_VANISH))
-        return (f"{self.name}: {len(self.groups)} points, {either} with more than one value, "
+        text = (f"{self.name}: {len(self.groups)} points, {either} with more than one value, "
                 f"{optional} optional, {self.cycle} cycles")
+        sections = {}
+        for group in self.groups:
+            if group.contended:
+                sections.setdefault(group.section, []).append(group)
+        for section, members in sections.items():
+            worst = max(group.ideal for group in members)
+            droppable = sum(1 for group in members if group.flags & MAY_DROP)
+            text += (f"\n  {section}: {len(members)} points, {droppable} droppable, ideal merge "
+                     f"up to {worst} cycles (k {max(0, worst - LANE_LATENCY)})")
+        return text
 
     def write_files(self, folder):
         self.finalize()

@@ -119,6 +119,11 @@ module zurna_hag_tb;
 
   always @(posedge clk) edge_count <= edge_count + 1;
 
+  // Entry e holds the points taken at edges up to e. The monitor records a
+  // take before its edge, so the count pushed at the edge includes it.
+  initial taken_by_edge.push_back(0);
+  always @(posedge clk) taken_by_edge.push_back(taken_count);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) core_released <= 0;
     else if (core_released < 1000) core_released <= core_released + 1;
@@ -151,6 +156,7 @@ module zurna_hag_tb;
   bit group_matched [];
   bit group_reported [];
   longint group_edge [];
+  int group_section [];
   int key_group [logic [51:0]];
   int groups = 0;
 
@@ -169,6 +175,25 @@ module zurna_hag_tb;
   int latency_worst = 0;
   int latency_best = 1 << 30;
   int latency_points = 0;
+
+  // latency bound counted at the output
+  int counted_points = 0;
+  int counted_k_max = 0;
+  int counted_k_group = -1;
+  int counted_margin_least = 1 << 30;
+  int counted_margin_group = -1;
+  int counted_idle = 0;
+  bit overdue_idle [longint];
+  int taken_by_edge [$];
+
+  // progress sections, one for each message line
+  int section = 0;
+  string section_name = "";
+  int section_points = 0;
+  int section_k_max = 0;
+  int section_margin_least = 1 << 30;
+  int section_margin_group = -1;
+  int section_idle = 0;
   longint drops_read [16];
   longint lane_drops_read [16];
   int drops_missing [16];
@@ -266,6 +291,7 @@ module zurna_hag_tb;
           group_matched = new[groups];
           group_reported = new[groups];
           group_edge = new[groups];
+          group_section = new[groups];
           for (int g = 0; g < groups; g++) begin
             group_count[g] = 0;
             group_issued[g] = 1'b0;
@@ -317,6 +343,87 @@ module zurna_hag_tb;
       stimulus.push_back(line);
     end
     $fclose(fd);
+  endtask
+
+  // latency bound counted at the output
+  // A point sampled at edge S with a LATENCY_MAX of -n is due at edge S + n. Every
+  // point taken from that edge up to its own adds one to k, so the bound fails
+  // exactly when the output idles while the point is due.
+  task automatic check_counted_bound(int group, int latency, longint take_edge);
+    int k;
+    int bound;
+    int margin;
+    int idle;
+    int newly_idle;
+    longint overdue_edge;
+    overdue_edge = group_edge[group] - longint'(group_latency_max[group]);
+    k = 0;
+    idle = 0;
+    newly_idle = 0;
+    if (take_edge > overdue_edge) begin
+      k = taken_by_edge[take_edge - 1] - taken_by_edge[overdue_edge - 1];
+      idle = int'(take_edge - overdue_edge) - k;
+      for (longint e = overdue_edge; e < take_edge; e++) begin
+        if (taken_by_edge[e] == taken_by_edge[e - 1] && !overdue_idle.exists(e)) begin
+          overdue_idle[e] = 1'b1;
+          newly_idle++;
+        end
+      end
+    end
+    bound = -group_latency_max[group] + k;
+    margin = bound - latency;
+    latency_points++;
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency < latency_best) latency_best = latency;
+    counted_idle += newly_idle;
+    if (k > counted_k_max || counted_k_group < 0) begin
+      counted_k_max = k;
+      counted_k_group = group;
+    end
+    if (margin < counted_margin_least) begin
+      counted_margin_least = margin;
+      counted_margin_group = group;
+    end
+    if (group_section[group] == section) begin
+      section_idle += newly_idle;
+      if (k > section_k_max) section_k_max = k;
+      if (margin < section_margin_least) begin
+        section_margin_least = margin;
+        section_margin_group = group;
+      end
+    end
+    if (latency < group_latency_min[group] || margin < 0) begin
+      report_error($sformatf("point %0d took %0d cycles, allowed %0d to %0d + k = %0d (k %0d, output idle %0d cycles since it was due)",
+                             group, latency, group_latency_min[group], -group_latency_max[group], bound,
+                             k, idle));
+    end
+  endtask
+
+  // results of a section with counted bounds, as it ends
+  task automatic close_section();
+    int taken;
+    int dropped;
+    int lost;
+    if (section_points > 0) begin
+      taken = 0;
+      dropped = 0;
+      lost = 0;
+      for (int g = 0; g < groups; g++) begin
+        if (group_section[g] != section || group_latency_max[g] >= 0 || !group_issued[g]) continue;
+        if (group_matched[g]) taken++;
+        else if ((group_flags[g] & MAY_DROP) != 0) dropped++;
+        else lost++;
+      end
+      $display("section \"%s\": %0d points with a counted bound, %0d taken, %0d dropped where allowed, %0d lost, k up to %0d, least margin %0d at point %0d, %0d idle cycles with a point overdue",
+               section_name, section_points, taken, dropped, lost, section_k_max, section_margin_least,
+               section_margin_group, section_idle);
+    end
+    section++;
+    section_points = 0;
+    section_k_max = 0;
+    section_margin_least = 1 << 30;
+    section_margin_group = -1;
+    section_idle = 0;
   endtask
 
   // take one point from the output
@@ -394,8 +501,8 @@ module zurna_hag_tb;
     if (flagged) flagged_count++;
 
     // latency
+    latency = int'(take_edge - group_edge[group]);
     if (group_latency_max[group] > 0) begin
-      latency = int'(take_edge - group_edge[group]);
       latency_points++;
       if (latency > latency_worst) latency_worst = latency;
       if (latency < latency_best) latency_best = latency;
@@ -403,6 +510,8 @@ module zurna_hag_tb;
         report_error($sformatf("point %0d took %0d cycles, allowed %0d to %0d", group, latency,
                                group_latency_min[group], group_latency_max[group]));
       end
+    end else if (group_latency_max[group] < 0) begin
+      check_counted_bound(group, latency, take_edge);
     end
   endtask
 
@@ -490,6 +599,11 @@ module zurna_hag_tb;
       foreach (next_groups[i]) begin
         group_issued[next_groups[i]] = 1'b1;
         group_edge[next_groups[i]] = edge_count + 1;
+        group_section[next_groups[i]] = section;
+        if (group_latency_max[next_groups[i]] < 0) begin
+          section_points++;
+          counted_points++;
+        end
         issued_count++;
       end
       if (next_sync) begin
@@ -548,7 +662,9 @@ module zurna_hag_tb;
       "M": begin
         value = 2;
         while (value < line.len() && line.getc(value) != " ") value++;
-        $display("[edge %0d] %s", edge_count, line.substr(value + 1, line.len() - 2));
+        close_section();
+        section_name = line.substr(value + 1, line.len() - 2);
+        $display("[edge %0d] %s", edge_count, section_name);
       end
       "R": begin
         op.kind = word_char(line, 2);
@@ -622,6 +738,7 @@ module zurna_hag_tb;
     int dropped;
     int lost_by_chain;
     real throughput;
+    close_section();
     lost = 0;
     dropped = 0;
     for (int c = 0; c < 16; c++) drops_missing[c] = 0;
@@ -668,6 +785,11 @@ module zurna_hag_tb;
     if ((figures & FIGURE_LATENCY) != 0) begin
       $display("latency from %0d to %0d cycles over %0d points", latency_best, latency_worst, latency_points);
       $display("FIGURE latency_cycles %0d", latency_worst);
+    end
+    if (counted_points > 0) begin
+      $display("counted bounds: %0d points, largest k %0d at point %0d, least margin %0d cycles at point %0d, %0d idle cycles with a point overdue",
+               counted_points, counted_k_max, counted_k_group, counted_margin_least, counted_margin_group,
+               counted_idle);
     end
     $display("FIGURE cycles %0d", edge_count);
     if (error_count == 0) begin
