@@ -346,6 +346,34 @@ judged before the clock tree.
 .. image:: images/placement.png
    :width: 380
 
-Later runs, through the clock tree, routing, the electrical ECO and fill, are
-recorded in ``runs/``; the picture of the routed layout is
+Final layout
+------------
+
+The final layout was first built at commit d8b5fa6 and is rebuilt unchanged
+by every later commit (runs/006 and runs/007). Its figures are the flow's own,
+on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Instances, with fill and antenna diodes
+     - 417,487 (216,136 fill, 2,849 diodes)
+   * - Utilization, cells and macros over the core, without fill
+     - 66.4%
+   * - Setup slack, functional mode, slow corner
+     - +0.202 ns
+   * - Hold slack, fast corner
+     - +0.072 ns
+   * - Router rule violations
+     - 0
+   * - Global-route edges over their adjusted capacity
+     - 12, none short of real tracks
+
+Earlier runs, through the clock tree, routing, the electrical ECO and fill, are
+recorded in ``runs/``. The picture of the routed layout is
 ``images/layout.png``.
+
+.. image:: images/layout.png
+   :width: 380
