@@ -7,7 +7,7 @@ equivalence, timing, the layout and the physical rules. A few properties of the
 netlist and the layout are left to the project. The checks on this page cover
 them. Each is a make target, each runs in a few seconds to a few minutes (the
 antenna check of the final GDS in about 75), and each was seen to fail on a
-bad input. The floorplan check is described in ``doc/floorplan.rst``, the cell
+bad input. The floorplan check is described in *Zurna-HAG floorplan*, the cell
 list check in ``scripts/check_cells.py`` and the clock check in
 ``scripts/check_clocks.py``; ``make own-checks`` runs them all on the final
 layout.
@@ -187,8 +187,9 @@ shipped flags only the first.
 Results
 -------
 
-On the final layout of commit d8b5fa6, in ``make -k -j2 signoff`` from a
-clean checkout with 4 threads (runs/006), every check passed:
+On the final layout at commit d5220a9, in ``make -k -j2 signoff`` from a
+clean checkout with 4 threads beside the release sign-off (runs/007), every
+check passed:
 
 .. list-table::
    :header-rows: 1
@@ -201,10 +202,11 @@ clean checkout with 4 threads (runs/006), every check passed:
      - 13 rules pass; utilization 63.9% before the tree
    * - ``check-cells``
      - Final DEF
-     - Every instance approved, fill, ties and diodes included
+     - 417,487 instances of 56 cells, every one approved, fill, ties and
+       diodes included
    * - ``equiv-final``
      - Final netlist
-     - Equivalent with ``scan_en`` at 0, in 95 s
+     - Equivalent with ``scan_en`` at 0, in 90 s
    * - ``scan-shift``
      - Final netlist
      - 32 chains pass, chains 0 to 30 of 1,008 or 1,009 flops, chain 31 of 86
@@ -217,11 +219,18 @@ clean checkout with 4 threads (runs/006), every check passed:
    * - ``check-antenna``
      - Test layout, then final GDS
      - Test layout: the two bare gates flagged and no other. Final GDS: 0
-       items, in 75 minutes
+       items, in 77 minutes
    * - ``check_clocks.py``
      - Final database, both modes and corners
      - Insertion 2.575 ns at slow, port registers within 76 ps, SRAM clock
        pins leading by 0.204 to 0.346 ns at slow
+   * - ``handoff-check``
+     - Hand-off views and final layout
+     - 1,447 pins equal to the DEF's; setup and hold arcs within 0.02 ps and
+       clock-to-output arcs within 9.1 ps of flat timing
+   * - ``check-counter-saturation``
+     - RTL, and a copy without saturation
+     - RTL passes, the copy fails (run by itself on d5220a9)
 
 The times of earlier runs on the placed design of commit ``b4d52bb`` were 32 to
 45 s for ``equiv``, 6 s to trace and 6 to 9 s to simulate the scan chains, and
@@ -289,7 +298,7 @@ The first version of the run held each point to 20 + k with k counted by the
 reference model as the hits of other chains at earlier or equal times, the
 wording that *Zurna-HAG interface* had then. 112 points were over that bound by
 up to 7 cycles, and the model's own ideal merge was over it by up to 4, so the
-wording was corrected (*Zurna-HAG design review*, R2-5). The check was seen to
+wording was corrected (*Design review*, R2-5). The check was seen to
 fail twice on a bad input: with the drop flag taken off one dropped point
 (``chain 4 lost 0 droppable points but counted 1 drops``), and with
 ``sp_ready`` low for four cycles in an equal-time section (``point 58 took 22

@@ -13,6 +13,7 @@ router's own rule markers.
 
 ``signoff.csv`` holds the sign-off's figures of run 8. The sign-off writes it
 (``make -k -j2 signoff SIGNOFF_FLAGS=--record``); it is not edited by hand.
+Run 9, the release run, was judged against it and matched in all 21 figures.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +117,15 @@ router's own rule markers.
      - 0
      - 4,833,853
      - Third whole sign-off: SIGNOFF PASS
+   * - 9
+     - d5220a9
+     - GDS
+     - 162,322
+     - +0.202
+     - 0
+     - +0.072
+     - 12
+     - 0
+     - 4,833,853
+     - Closing sign-off and release 1.0: SIGNOFF PASS with the release bars;
+       the kit's extra DRC rules on the same layout, 0 markers

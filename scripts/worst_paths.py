@@ -18,9 +18,12 @@ def unit(name):
     return name.split(".", 1)[0] if "." in name else "port"
 
 
-def path_class(group, start, end):
-    if group == "asynchronous":
-        return "reset release"
+def path_class(group, start, end, check):
+    if group == "asynchronous" or check in ("recovery", "removal"):
+        reset = "reset release"
+        return f"{reset} from {start}, under set_max_delay" if group == "path" else reset
+    if group == "path":
+        return f"set_max_delay from {start}" if "." not in start else "set_max_delay"
     if "u_macro" in start:
         return "SRAM read"
     if "u_macro" in end:
@@ -29,8 +32,6 @@ def path_class(group, start, end):
         return "input port"
     if "." not in end:
         return "output port"
-    if group == "path":
-        return "path delay bound"
     return "register to register"
 
 
@@ -43,11 +44,13 @@ def read_paths(path):
     for block in re.split(r"^(?=Startpoint: )", text, flags=re.M)[1:]:
         start = re.search(r"^Startpoint: (\S+)", block, re.M)
         end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        check = re.search(r"^Endpoint: \S+\s*\n\s*\((\w+) check", block, re.M)
         group = re.search(r"^Path Group: (\S+)", block, re.M)
         slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
         if not (start and end and group and slack):
             raise ValueError(f"{path}: cannot read the path that starts '{block[:80].strip()}'")
-        paths.append((float(slack.group(1)), group.group(1), start.group(1), end.group(1)))
+        paths.append((float(slack.group(1)), group.group(1), start.group(1), end.group(1),
+                      check.group(1) if check else ""))
     if not paths:
         raise ValueError(f"{path} holds no path")
     return sorted(paths)
@@ -67,8 +70,8 @@ def main():
             print(f"{side.capitalize()}, {mode} mode, {corner} corner\n")
             print(".. list-table::\n   :header-rows: 1\n")
             print("   * - Slack (ns)\n     - Class\n     - Start\n     - End")
-            for slack, group, start, end in paths:
-                print(f"   * - {slack:+.3f}\n     - {path_class(group, start, end)}\n"
+            for slack, group, start, end, check in paths:
+                print(f"   * - {slack:+.3f}\n     - {path_class(group, start, end, check)}\n"
                       f"     - ``{start}``\n     - ``{end}``")
             print()
     except ValueError as error:

@@ -1,0 +1,370 @@
+Zurna-HAG integration notes
+===========================
+
+Zurna-HAG (``zurna_hag``) is one flat hard block on IHP SG13G2, 2263.20 x
+3364.20 um, routed on Metal1 to TopMetal1 with twelve SRAM macros inside. It
+takes the 16 chain inputs on its west edge and gives the space points on its
+east edge, and it runs on two asynchronous clocks, ``clk`` at 128 MHz and
+``reg_clk`` at 25 MHz. This page tells you what you need to place it in the
+chip: the views, the supplies, the clocks, the port budgets, the resets, scan,
+the pins, and what the block leaves to the chip. The ports and registers are
+specified in *Zurna-HAG interface*, and the floorplan in *Zurna-HAG
+floorplan*.
+
+Every figure on this page comes from the final layout, which commit d8b5fa6
+first built and every later commit rebuilds unchanged (the DEF is the same
+file). Release 1.0 is that layout at commit d5220a9 (runs/007).
+
+Views
+-----
+
+``make handoff`` builds the views from the final layout into
+``build/handoff``. The abstract, the two timing models, the SDC of each mode
+and the pin-order file are also committed under ``views/``, and ``make views``
+copies them there. The first line of each says which target and script wrote
+it. They hold no date, host name or path, so a rebuild from the same layout is
+byte for byte the same. The whole sign-off holds the committed views to the
+built ones (its ``rebuilt`` check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Committed
+     - Built by
+     - Contents
+   * - ``zurna_hag.gds``
+     - no
+     - ``scripts/merge_gds.py`` (``make gds``)
+     - The layout, merged with the kit's cell and SRAM layouts
+   * - ``zurna_hag.v``
+     - no
+     - ``flow/final.tcl``
+     - Final netlist, Verilog, without supply connections
+   * - ``zurna_hag_slow.spef``, ``zurna_hag_fast.spef``
+     - no
+     - ``flow/views.tcl``
+     - Extraction with the kit's rules, capacitance scaled by 1.12 at the slow
+       corner and 0.88 at the fast one
+   * - ``zurna_hag_slow.lib``, ``zurna_hag_fast.lib``
+     - yes
+     - ``flow/views.tcl``
+     - Timing model in the functional mode at 1.08 V, 125 C and at 1.32 V,
+       -40 C, library and cell ``zurna_hag``
+   * - ``zurna_hag_func.sdc``, ``zurna_hag_shift.sdc``
+     - yes
+     - ``flow/views.tcl``
+     - The constraints of each mode as plain SDC
+   * - ``zurna_hag.lef``
+     - yes
+     - ``scripts/abstract_lef.py``
+     - Abstract of the block
+   * - ``zurna_hag_pins.csv``
+     - yes
+     - ``scripts/pin_order.py``
+     - Every signal pin with its edge, order, layer and centre
+
+Each timing model is written in a session of its own, with one corner loaded,
+because a model written with several corners loaded takes the slow delays for
+the fast corner too. The session reads the final layout, extracts it, writes
+the SPEF, and reads a copy of the functional constraints without
+``set_driving_cell``, which the model would otherwise count into every arc.
+Clocks are propagated, so the clock insertion lies inside the arcs.
+
+The SDC views are written from the constraints of each mode as signed off,
+driving cell included. Their port delays name the register nearest the mean
+clock arrival as ``-reference_pin``, so you do not need the procedures that
+the constraint files source.
+
+Abstract
+^^^^^^^^
+
+The abstract is ``CLASS BLOCK`` with ``SIZE 2263.2 BY 3364.2`` and its origin
+at the die's lower left corner. It holds 1,445 signal pins, each with its own
+rectangle from the final DEF (207 on Metal2, 1,170 on Metal3 and 68 on
+Metal4), and the supply pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE
+GROUND``) on 47 TopMetal1 straps. Obstructions cover the die on Metal1 to
+TopMetal1 and leave each pin open by the layer's minimum spacing, in 2,684
+rectangles. TopMetal2 is left free.
+
+Inputs carry ``ANTENNAGATEAREA``, the summed gate area of the cell pins on the
+port's net (most are 0.2132 um2, one port buffer each). Outputs carry
+``ANTENNADIFFAREA`` 0.7068 um2 of their driving buffer. No port net has a
+diode. ``reg_addr[0]`` and ``reg_addr[1]`` reach no cell, because the register
+port ignores byte address bits 1:0, so they carry no antenna figure.
+
+Timing models
+^^^^^^^^^^^^^
+
+Each input has setup and hold arcs against ``clk`` or ``reg_clk``, with the
+clock insertion and the 5% derates of the constraints inside. Each output has
+clock-to-output arcs that include the clock insertion but no derate, so your
+timer applies its own derate to them as to any cell. The models also hold the
+minimum period and pulse width of both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock insertion in the model, early / late
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 1.769 / 2.388 ns
+     - 0.730 / 0.990 ns
+   * - ``reg_clk``
+     - 0.569 / 0.591 ns
+     - 0.236 / 0.247 ns
+
+The models leave out the exceptions of the constraints. ``rst_n``,
+``reg_rst_n``, ``scan_in`` and ``scan_out`` are bounded in the SDC by
+``set_max_delay -ignore_clock_latency`` with no hold check, and appear in the
+models as plain checks against the clock. Apply the same exceptions at the
+top.
+
+Agreement with the layout
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make handoff-check`` compares the views with the final layout. Each pin of
+the abstract must equal the DEF's by name, direction, layer and rectangle, and
+the obstructions must equal the die less the pin clearances. Each arc of a
+timing model is compared with flat timing of the same port on the routed
+design, at the same corner, with the same SPEF and constraints. Setup and hold
+must agree within 1 ps, clock to output within 0.5% of the arc. On the final
+layout (run of commit 6c46455, runs/007) all 1,447 pins and 1,492 shapes
+matched, and the largest differences, model less flat, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Arcs
+     - Slow
+     - Fast
+   * - Setup
+     - 2,422
+     - -0.02 ps
+     - +0.02 ps
+   * - Hold
+     - 2,422
+     - -0.01 ps
+     - +0.02 ps
+   * - Clock to output, late
+     - 324
+     - +9.10 ps (``sp_data[8]``, 5.711 ns)
+     - +2.63 ps
+   * - Clock to output, early
+     - 324
+     - -3.59 ps
+     - -1.50 ps
+
+The model lumps each output's wire into its load, which puts the clock-to-output
+arcs up to 0.2% off flat timing. The 66 ports under exceptions are not
+compared.
+
+Supplies
+--------
+
+The block has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its pins are the
+TopMetal1 straps of its grid: vertical straps 6.0 um wide over the whole core,
+100 um apart for each net with ``VDD`` and ``VSS`` 50 um apart, and one more
+``VDD`` strap over each FIFO column. The abstract lists them as 25 ``VDD`` and
+22 ``VSS`` shapes. Below them the grid runs on Metal5 over the tables and on
+Metal1 rails along the rows, and the macros' ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` join ``VDD`` and ``VSS``. The block draws nothing on TopMetal2.
+
+Run the chip's TopMetal2 grid across the block and join it to the TopMetal1
+straps by vias where they cross. Keep TopMetal2 spacing over the block by the
+kit's rule TM2.bR, since the chip draws all of it there.
+
+The specification allows a static drop of 3% on each rail, from the supply to
+the cells. The block's share, from its TopMetal1 pins to its cells with ideal
+supplies at those pins, is 0.109% on ``VDD`` (1.31 mV) and 0.052% on ``VSS``
+(0.62 mV) at 156.0 mW over the workload (release sign-off of d5220a9,
+runs/007). The rest of the
+3% is the chip's, from its bumps through TopMetal2 to the straps.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge on Metal4, ``reg_clk`` on the
+south edge on Metal2 (see the pin-order file for the exact places). Both are
+ideal at the pins. The trees inside the block give these insertions (flow
+figures on extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``clk``, latest register
+     - 2.575 ns
+     - 1.063 ns
+   * - ``clk``, mean arrival at the registers
+     - 2.104 ns
+     - 0.885 ns
+   * - ``clk``, SRAM clock pins, latest
+     - 2.089 ns
+     - 0.915 ns
+   * - ``reg_clk``, latest register
+     - 0.699 ns
+     - 0.287 ns
+   * - ``reg_clk``, mean arrival
+     - 0.652 ns
+     - 0.266 ns
+
+The specification limits the insertion of ``clk`` to 3.0 ns, SRAM pins
+included, so that the chain receivers and the framer can be clocked to match.
+The registers at the ports lie within 76 ps of the mean arrival at the slow
+corner. The SRAM clock pins lead the flops that capture their read data by
+0.204 to 0.346 ns at the slow corner and 0.057 to 0.157 ns at the fast one.
+
+The two clocks are asynchronous. In shift mode both run at 25 MHz (40 ns)
+from their own pins.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers. So
+they assume that the neighbour's launching and capturing registers are clocked
+at that arrival, 2.104 ns after the ``clk`` pin at the slow corner and 0.885 ns
+at the fast one. The timing models hold the same budgets as arcs from the
+clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``chain_valid``, ``chain_data``
+     - ``clk``
+     - Input delay 3.1 ns max, 0 min
+     - Bounded to 20 ns, no hold check
+   * - ``sp_ready``
+     - ``clk``
+     - Input delay 3.1 ns max, 0 min
+     - Bounded to 20 ns, no hold check
+   * - ``sp_valid``, ``sp_data``
+     - ``clk``
+     - Output delay 3.1 ns max, 0 min
+     - Bounded to 20 ns, no hold check
+   * - ``trig_*``, ``sync_*``
+     - ``clk``
+     - Input delay 3.9 ns max, 0 min
+     - Bounded to 20 ns, no hold check
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - Input delay 20 ns max, 0 min
+     - Bounded to 20 ns, no hold check
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - Output delay 20 ns max, 0 min
+     - Bounded to 20 ns, no hold check
+   * - ``scan_in[0]`` to ``scan_in[30]``, ``scan_out[0]`` to ``scan_out[30]``
+     - ``clk``
+     - Bounded to 20 ns, no hold check
+     - Input and output delay 20 ns max, 0 min
+   * - ``scan_in[31]``, ``scan_out[31]``
+     - ``reg_clk``
+     - Bounded to 20 ns, no hold check
+     - Input and output delay 20 ns max, 0 min
+   * - ``rst_n``, ``reg_rst_n``
+     -
+     - Bounded to 7.8125 ns without clock latency, no hold check
+     - The same
+   * - ``test_mode``, ``scan_en``
+     -
+     - Held at 0
+     - Held at 1
+
+Inputs are timed with an ``sg13g2_buf_2`` driving them and outputs with a load
+of 20 fF. Setup uncertainty is 0.23 ns and hold uncertainty 50 ps on both
+clocks. At the release sign-off (d5220a9) the worst setup slack is +0.284 ns
+in the functional mode and +1.209 ns (the reset bound) in the shift mode at
+the slow corner, and the worst hold slack +0.085 ns at the fast corner in both
+modes, into the SRAM data inputs.
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register side of the
+handshake. Both are active low, asserted asynchronously and released through a
+two-flop synchronizer of their own clock. Each must stay low for at least
+200 ns, with both clocks running. The core leaves reset at the fourth rising
+edge of ``clk`` after ``rst_n`` rises, and the register side at the fourth
+rising edge of ``reg_clk`` after ``reg_rst_n`` rises. The two resets need no
+order, and either may be asserted alone (*Zurna-HAG interface*, Resets). The
+calibration tables are not cleared by reset and must be loaded after power-up.
+
+Scan
+----
+
+Every flop is a scan flop in one of 32 chains. Chains 0 to 30 hold the
+``clk`` registers, 1,008 or 1,009 flops each, and chain 31 the 86 ``reg_clk``
+registers. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the pins
+of chain i lie under the i-th thirty-second of the south edge, on Metal4. To
+shift, set ``test_mode`` = 1 and ``scan_en`` = 1 and run both clocks at
+25 MHz. With ``test_mode`` = 1 each internal reset follows its port and every
+clock gate is open. ``test_mode`` and ``scan_en`` must be 0 in functional
+operation.
+
+Pins
+----
+
+``views/zurna_hag_pins.csv`` lists every signal pin with its direction, edge,
+order along the edge, layer and centre. Order counts from the left end of the
+north and south edges and from the bottom end of the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - West
+     - 1,040
+     - Metal3
+     - ``chain_valid``, ``chain_data``, chain 0 at the north
+   * - East
+     - 130
+     - Metal3
+     - ``sp_valid``, ``sp_ready``, ``sp_data``
+   * - North
+     - 124
+     - Metal2, Metal4
+     - ``clk``, ``rst_n`` (Metal4), ``sync_*``, ``trig_*``
+   * - South
+     - 151
+     - Metal2, Metal4
+     - ``reg_*``, ``reg_clk``, ``reg_rst_n`` (Metal2), ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (Metal4)
+
+What the chip must add
+----------------------
+
+- **Fill.** The block holds no metal or active fill, and the sign-off's DRC
+  did not check density. The chip's fill step must cover the block's area on
+  every layer, and the chip's density check must include it.
+- **TopMetal2.** The chip's grid over the block, with TM2.bR spacing.
+- **Supply vias** from TopMetal2 to the block's TopMetal1 straps.
+- **Clock balance.** The neighbours of the block's ports clocked at the
+  block's mean arrival, as the port budgets assume.
+- **Exceptions** on the reset and scan ports, as listed under Timing models.
+
+Open and unchecked
+------------------
+
+- Density and fill are not checked, as above.
+- DRC and LVS read the SRAM macros as the kit's black boxes.
+- The sign-off's rtl check rests 90 of 96,606 compare points on random
+  simulation. The project's own equivalence proof of the final netlist is
+  complete.
+- Power leaves out glitches, and the IR drop is static.
+- Under a burst on every chain at once, the latency bound counts every point
+  that leaves ahead of a hit, and hits can be lost as counted reorder drops
+  (*Zurna-HAG interface*, Input contract).
+- The views were compared with the layout once, by ``make handoff-check``. The
+  models were not simulated against the netlist.
