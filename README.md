@@ -55,14 +55,18 @@ same DEF as that of d8b5fa6, so the flow figures of d8b5fa6 hold for it.
   d8b5fa6 byte for byte, and its GDS differs only in the dates of its library
   and cell records.
 - **Sign-off:** `make -k -j2 signoff SIGNOFF_FLAGS="--release -j 8"` in a clean
-  checkout with the locked limits beside it: SIGNOFF PASS, 32 checks passed with lock, rebuilt, goals, faults and record judged, frozen and levels not applicable, 74 minutes (runs/007).
+  checkout with the locked limits beside it: SIGNOFF PASS, 32 checks passed
+  with lock, rebuilt, goals, faults and record judged, frozen and levels not
+  applicable, 74 minutes (runs/007).
 - **Own checks,** in the same run: floorplan and scan targets, cell list
   (`make check-cells`, the exit check of the approved list), equivalence of
   the final netlist with the RTL, scan shift through all 32 chains, no unknown
   control output after reset, TopMetal2 spacing, antenna ratios of the GDS
   layer by layer, the clock trees, and the hand-off views against the layout.
-- **The kit's extra DRC rules** on the same GDS, in a run of their own
-  (`make signoff-extra-rules`): 862 rules, 0 markers, SRAMs as black boxes, density not run (runs/007).
+- **The kit's extra DRC rules,** in a run of their own
+  (`make signoff-extra-rules`) on the GDS of the same layout as built at
+  d8b5fa6: 862 rules, 0 markers, SRAMs as black boxes, density not run
+  (runs/007). No other run read the extra rules.
 - **Hand-off views** (`make handoff`): GDS, abstract, final netlist, timing
   models at the slow and fast corners, SPEF at both corners, SDC of each mode
   and the pin-order file. The abstract, models, SDC and pin order are committed
