@@ -527,9 +527,10 @@ Not run, and open
 
 - Density and fill were not checked, and the layout has no fill.
 - The SRAM macros were read as black boxes by DRC and LVS.
-- The whole ``.ci/run`` was not run in this session. Its new steps
-  (``check-counter-saturation``, ``handoff-check``, the cell list through
-  ``make check-cells``) and the function checks ran inside this run or by
-  themselves on the same commit.
+- ``.ci/run`` ran once, on a clean checkout of f1ceb52 with an empty HOME
+  and 8 threads: 16 of 16 steps passed in 77 minutes (the flow 12, the early
+  sign-off 19 and the layout sign-off 38). Its layout at 8 threads gave the
+  same DEF, and its hand-off views equalled the committed ones byte for byte,
+  though CI does not run the ``rebuilt`` check.
 - ``--record`` was not given, so ``runs/signoff.csv`` stays the file of
   runs/006, which this run matched within 2% in all 21 figures.

@@ -107,7 +107,7 @@ Open, and not judged by any check that was run:
   within the reset rules and the register protocol, and the sixth is killed
   by an own test (*Zurna-HAG verification*, Surviving mutants).
 - **CI time.** CI builds the layout at full size, the hand-off views and the
-  early and layout sign-off checks (70 minutes for the CI run that landed 33485d2, before the hand-off views and the saturation test were added). It does not run the whole
+  early and layout sign-off checks (77 minutes for `.ci/run` on a clean checkout of f1ceb52 with an empty HOME, all 16 steps passing). It does not run the whole
   sign-off (74 minutes and up to about 35 GB) or the antenna check of the final
   GDS (about 75 minutes); `make signoff` runs both.
 
@@ -122,7 +122,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks (77 minutes on f1ceb52) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the ten testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
