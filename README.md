@@ -83,24 +83,26 @@ Open, and not judged by any check that was run:
 
 - **Density.** The sign-off's DRC did not check density, and the layout has no
   metal or active fill. The chip's fill step must cover the block.
-- **Size.** 162,310 synthesized cells against about 105,000 planned, even at
-  the smallest accepted reorder depth (runs/001). The limit of the locked
+- **Size.** 162,310 synthesized cells (release sign-off, d5220a9) against
+  about 105,000 planned, even at the smallest accepted reorder depth (runs/001). The limit of the locked
   limits, 210,000, is met.
 - **SRAM internals.** DRC and LVS read the SRAM macros as the kit's black
   boxes.
 - **Equivalence.** The sign-off's rtl check rests 90 of 96,606 compare points
-  (`u_depth.carried`) on random simulation. The project's own equivalence
+  (`u_depth.carried`) on random simulation (d5220a9). The project's own equivalence
   check of the final netlist is a complete proof.
 - **Power.** Glitch power is left out, and the IR drop is static with ideal
   supplies at the TopMetal1 pins.
 - **Contention.** When every chain bursts at the limit of the input contract
   at once, hits can wait up to 95 cycles and 9 of 1,112 hits of the test were
-  lost as counted reorder drops (reorder depth 4). The specification states
+  lost as counted reorder drops (reorder depth 4; `test=contention` at
+  d5220a9, runs/007). The specification states
   this (*Zurna-HAG interface*, Input contract and Latency and throughput); its
   first wording of the latency bound under contention was wrong and was
   corrected (*Design review*, R2-5).
-- **Margins.** Hold into the SRAM inputs at the fast corner is +0.085 ns, the
-  SRAM clock lead at the fast corner 0.057 to 0.157 ns, and the latency goal
+- **Margins.** Hold into the SRAM inputs at the fast corner is +0.085 ns
+  (sign-off, d5220a9), the SRAM clock lead at the fast corner 0.057 to
+  0.157 ns (flow, d8b5fa6), and the latency goal
   (20 cycles) is met exactly at the contract's worst case. What would move
   each is in runs/007.
 - **Mutants.** Five of the sign-off's six survivors are argued equivalent
@@ -108,8 +110,8 @@ Open, and not judged by any check that was run:
   by an own test (*Zurna-HAG verification*, Surviving mutants).
 - **CI time.** CI builds the layout at full size, the hand-off views and the
   early and layout sign-off checks (77 minutes for `.ci/run` on a clean checkout of f1ceb52 with an empty HOME, all 16 steps passing). It does not run the whole
-  sign-off (74 minutes and up to about 35 GB) or the antenna check of the final
-  GDS (about 75 minutes); `make signoff` runs both.
+  sign-off (74 minutes and up to about 44 GB beside the extra-rules run, at
+  d5220a9) or the antenna check of the final GDS (77 minutes at d5220a9); `make signoff` runs both.
 
 The RTL is frozen at commit f4376d3. Flat timing across a hierarchy does not
 apply: the block is one level.
