@@ -128,4 +128,6 @@ Run 9, the release run, was judged against it and matched in all 21 figures.
      - 0
      - 4,833,853
      - Closing sign-off and release 1.0: SIGNOFF PASS with the release bars;
-       the kit's extra DRC rules on the same layout, 0 markers
+       the kit's extra DRC rules on the same layout, 0 markers; the contention
+       run, which failed the first wording of the latency bound (112 points
+       over) and passes the corrected one
