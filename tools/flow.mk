@@ -16,7 +16,7 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sum
 	@cat $(@D)/summary.txt
 
 # units alone, for their areas
-UNITS := reorder_buffer cal_lane merge_tree reg_file
+UNITS := chain_decoder chain_rebase cal_lane reorder_buffer merge_tree depth_unit output_fifo reg_bridge reg_file
 UNIT_SUMMARIES := $(foreach unit,$(UNITS),$(BUILD)/synth_units/$(unit)/summary.txt)
 COMMAND_units = $(SYNTHESIS_VERSION): $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) $(BUILD)/lib UNIT
 INPUTS_units = $(INPUTS_synth)
