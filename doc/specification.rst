@@ -106,6 +106,80 @@ queue only while its partner chain or its own earlier hits are served. The lane
 serves the two queues in turn when both hold hits. The lane can wait up to B =
 5 cycles within the input contract, so the worst case is 20 cycles.
 
+Storage of each unit
+--------------------
+
+Flops are about 61% of the standard-cell area (31,346 flops at 63.5 um2 each
+as scan flops, against 3,273,002 um2 in all, at commit 1508706), so each unit
+keeps only the state that its function needs. Release 1.1 removes the
+following registers from the units of release 1.0. Every change leaves the
+ports, the registers of *Zurna-HAG interface* and the space points as they
+were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Why it holds
+   * - ``reorder_buffer``
+     - The bound is formed in one stage, as the latest of the chain's newest
+       time less ``reorder_window``, the pushed term, the lateness term and
+       the start term. The window, chain and tile stages of release 1.0 are
+       removed (120 flops a chain). A head is due when its time is at or
+       before the bound.
+     - Each term is a time before which no later hit of the chain is
+       expected, so a bound that is current sooner releases heads sooner and
+       never wrongly. The bound is current one cycle after a term moves,
+       which is when the window term of release 1.0 was.
+   * - ``reorder_buffer``
+     - Slots and the push register hold bits 7:0 of the pixel ID. The leaf
+       adds the chain number as bits 11:8 (20 flops a chain).
+     - Every hit of buffer c comes from chain c.
+   * - ``merge_node``
+     - The floor passed to the parent is kept in the node's buffer. While the
+       buffer holds a hit, the floor is the front hit in slot 0. While it is
+       empty, the time and fault fields of slot 0 hold the children's least
+       head, and the time field of slot 1 their least bound. The separate
+       head and bound registers are removed (81 flops a node).
+     - Slot contents are read only while their slot is valid, and the floor
+       is read only while the buffer is empty, so the floor that the parent
+       sees is the same in every cycle.
+   * - ``merge_tree``
+     - The newest-time tree registers every second level, in two stages
+       instead of four (400 flops). The lateness term trails the chains'
+       newest times by 3 cycles instead of 5.
+     - The lateness term may trail the chains by a few cycles (*Zurna-HAG
+       interface*, Bound). Two levels of compare and select fit a cycle.
+   * - ``cal_lane``
+     - Each chain's queue holds 3 hits instead of 4 (114 flops a lane).
+     - See Lane queue depth below.
+   * - ``reg_file``
+     - Each counter keeps its low 3 bits with an incrementer of its own. A
+       carry out of them is held in a flag of the counter, and one 29-bit
+       incrementer of the chain's bank adds the pending carries into the
+       upper 29 bits, one counter a cycle. A read adds a pending carry after
+       the select stage. A counter whose upper bits are all ones stops with
+       its low bits at 7, which is 0xFFFFFFFF.
+     - The low bits of one counter wrap at most once in 8 cycles, and a
+       carry waits at most 6 cycles behind the other six counters of its
+       bank, so no carry is lost. A read returns the exact count.
+
+Lane queue depth
+~~~~~~~~~~~~~~~~
+
+While both chains of a lane offer hits, the lane serves each of them every
+second cycle. A chain that sends B = 5 packets back to back at edges e to e+4
+and loses the first turn is served at e+1 and e+3, so after edge e+4 three of
+its hits wait. Its queue then shrinks by one every second cycle, and the
+contract allows its sixth packet only at edge e+15 (5 + 16/16 packets in 16
+cycles), when the queue is empty. The partner chain never takes more than
+every second turn, whatever it sends. A table access takes the lane only when
+no hit is offered, or after waiting 15 cycles, and within the contract the
+lane is idle within 10 cycles. So within the contract a queue holds at most 3
+hits, and a fourth arrival while 3 wait is beyond the contract and is counted
+as a lane drop.
+
 Unit interfaces
 ---------------
 
