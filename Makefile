@@ -16,7 +16,7 @@ MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 DESIGN_JSON ?= design.json
 RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all lib synth synth-units floorplan place picture check-floorplan equiv check-cells early FORCE
+.PHONY: all lib synth synth-units unit-table floorplan place picture check-floorplan equiv check-cells early FORCE
 all: place
 
 # Rewrite a stage's stamp only when the checksums of its inputs or its command change, so that a stage
@@ -48,6 +48,11 @@ INPUTS_synth = $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) /opt/si
 synth: $(SYNTH_NETLIST)
 
 $(BUILD)/stamps/synth.sum: $(LIBRARY)
+
+# cells, flops and area of each unit, flops counted as scan flops
+.PHONY: unit-table
+unit-table: synth-units $(SYNTH_NETLIST)
+	$(PYTHON) scripts/unit_table.py $(BUILD) --lef $(BUILD)/lib/approved.lef --csv $(BUILD)/unit_table.csv
 
 # layout
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
