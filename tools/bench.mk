@@ -19,7 +19,7 @@ BENCH_SOURCES = $(abspath $(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES))
 # a run passes when it ends in BENCH PASS and reports no failure
 define bench_verdict
 failed=0; for log in $(1); do \
-  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|Error:' $$log; then \
+  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error\|Error:\|ERROR:' $$log; then \
     echo "pass  $$(basename $$log .log)  $$(cat $${log%.log}.time 2>/dev/null)"; \
   else echo "FAIL  $$(basename $$log .log)  see $$log"; failed=1; fi; \
 done; exit $$failed
