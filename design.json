@@ -64,7 +64,9 @@
       "+test=stalls",
       "+test=registers",
       "+test=resets",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=limits",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,8 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zurna_model import (  # noqa: E402
-    BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, TYPE_CONFIG,
-    COUNTERS, LANE_DROPS, REORDER_DROPS,
+    BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, CaseError, TYPE_CONFIG,
+    COUNTERS, PACKETS, CONFIG_REPLIES, ERRORS, MASKED, TIME_FAULTS, LANE_DROPS, REORDER_DROPS,
     ID, CHAIN_ENABLE, REORDER_WINDOW, LATENESS_LIMIT, IDLE_TIMEOUT,
     DRIFT_MIN, DEPTH_FACTOR, STATUS, SETTINGS,
     counter_address, table_address, pixel_id, table_word,
@@ -1240,6 +1240,246 @@ def merge_floors(case, rng, pixels, time):
     case.hold = hold
     settings(case, idle_timeout=0x100, chain_enable=ALL_CHAINS)
 
+def check_within_contract(case, chains):
+    """Refuse a case in which one of the chains breaks the input contract"""
+    case.check_contract()
+    for group in case.groups:
+        if group.chain in chains and group.outside:
+            raise CaseError(f"point {group.number} of chain {group.chain} outside the input contract")
+
+
+def spare_pixel(rng, chain, used):
+    while True:
+        pixel = (rng.randrange(4), rng.randrange(64))
+        if pixel not in used:
+            return pixel_id(chain, *pixel)
+
+
+# lane queues at the edge of the input contract
+def limits():
+    rng = random.Random(21)
+    case = Case("limits", drain=1000, seed=21)
+    pixels = choose_pixels(rng, 6)
+    load_pixels(case, rng, pixels)
+    settings(case, chain_enable=0)
+    base = 0x0000_B000_0000
+    sync_all(case, rng, base)
+    case.wait(20)
+
+    # Both chains of a lane send five packets in the same cycles, so the one
+    # that loses the first turn has three hits waiting after the fifth. The
+    # last of them is served five cycles late, which is the whole lane share
+    # of the latency bound of 20.
+    case.latency = (15, 20)
+    schedule = contract_schedule(12)
+    leads = (-6, -4, -2, 0, 2, -5, -3, -1)
+    for first in (0, 1):
+        side = ("even", "odd")[first]
+        case.message(f"both chains of each lane at the contract's limit, {side} chain first, "
+                     "table accesses in flight")
+        for lane in range(CHAINS // 2):
+            winner = 2 * lane + first
+            loser = winner ^ 1
+
+            # Serve the loser alone, so that the lane gives the winner the next turn.
+            hit(case, loser, tile_clock(base, case), rng.randrange(256), pixels[loser][5])
+            case.wait(40)
+
+            # Time one table access to meet the bursts, and the others the later packets.
+            spare = spare_pixel(rng, winner, pixels[winner])
+            accesses = {
+                leads[(lane + 3 * first) % len(leads)]: ("read", pixel_id(loser, *pixels[loser][lane % 6])),
+                38 + lane % 4: ("write", spare),
+                80 + lane % 8: ("read", spare),
+            }
+            start = min(accesses)
+            for offset in range(start, schedule[-1] + 1):
+                if offset in accesses:
+                    kind, pixel = accesses[offset]
+                    if kind == "write":
+                        case.write(table_address(pixel), plain_word(rng))
+                    else:
+                        case.read(table_address(pixel))
+                if offset in schedule:
+                    step = schedule.index(offset)
+                    time = tile_clock(base, case)
+                    for chain in (winner, loser):
+                        hit(case, chain, time, rng.randrange(256), pixels[chain][step % 6])
+                case.wait(1)
+            case.wait(60)
+        case.drain()
+        case.quiet()
+
+    check_within_contract(case, range(CHAINS))
+    case.finish()
+    return case
+
+
+# Counters read during traffic allow for an event that reaches its counter up
+# to COUNT_SETTLE cycles after its packet, and for a read that is performed up
+# to READ_SPAN cycles after it is queued, with no other access ahead of it.
+COUNT_SETTLE = 16
+READ_SPAN = 40
+
+
+class CounterPlan:
+    """Counter events of planned packets, for the range a read may return"""
+
+    def __init__(self):
+        self.events = {}
+        self.clears = {}
+
+    def add(self, chain, counter, cycle):
+        self.events.setdefault((chain, counter), []).append(cycle)
+
+    def clear(self, chain, counter, cycle):
+        self.clears.setdefault((chain, counter), []).append(cycle)
+
+    def count(self, chain, counter, last, now):
+        """Events up to cycle last, counted from the newest clear queued by cycle now"""
+        since = max([cycle for cycle in self.clears.get((chain, counter), []) if cycle <= now],
+                    default=-1)
+        return sum(1 for cycle in self.events.get((chain, counter), []) if since <= cycle <= last)
+
+
+def counter_packet(case, rng, chain, kind, time, pixel):
+    """Send one packet of the given kind"""
+    stamp = stamp_for(case, chain, time)
+    adc = rng.randrange(256)
+    if kind == "reply":
+        case.packet(chain, *pixel, stamp, adc, kind=TYPE_CONFIG)
+    elif kind == "error":
+        style = rng.randrange(3)
+        if style == 0:
+            case.packet(chain, *pixel, stamp, adc, parity_ok=False)
+        elif style == 1:
+            case.packet(chain, *pixel, stamp, adc, kind=TYPE_CONFIG, parity_ok=False)
+        else:
+            case.packet(chain, *pixel, stamp, adc, kind=rng.choice((0, 3)))
+    else:
+        hit(case, chain, time, adc, pixel)
+
+
+# counters whose low bits wrap many times while they are read and cleared
+def counters():
+    rng = random.Random(22)
+    case = Case("counters", drain=2000, seed=22)
+    pixels = choose_pixels(rng, 6)
+    load_pixels(case, rng, pixels)
+    lifetime = 230
+    settings(case, chain_enable=0, reference_lifetime=lifetime)
+    base = 0x0000_C000_0000
+
+    # Lane drops, time faults and data packets of chain 12 count in the same
+    # cycles. Masked pixels stay out of this section, because a masked hit
+    # that its lane drops is never counted as masked.
+    case.message("chains 12 and 13 beyond the contract, every cycle for 600 cycles")
+    case.sync(0x3000, 0x200000 + case.cycle, base + case.cycle)
+    case.wait(4)
+    for index in range(600):
+        time = tile_clock(base, case)
+        kind = rng.choices(("data", "reply", "error"), (70, 15, 15))[0]
+        counter_packet(case, rng, 12, kind, time, pixels[12][index % 4])
+        hit(case, 13, time, rng.randrange(256), pixels[13][index % 4])
+        case.wait(1)
+    case.drain()
+    case.quiet()
+
+    # Each chain sends five packets every 80 cycles, which is the contract's
+    # limit, and chains 6 and 7 share a lane and send in the same cycles. A
+    # sync every 400 cycles with a lifetime of 230 cycles leaves two of each
+    # five bursts time-faulted.
+    phases = {6: 30, 7: 30, 9: 67, 14: 91}
+    masked = {}
+    for chain in phases:
+        masked[chain] = pixels[chain][4:]
+        for chip, channel in masked[chain]:
+            case.write(table_address(pixel_id(chain, chip, channel)),
+                       table_word(rng.randrange(40), 0x20, mask=1, spare=chain))
+    case.quiet()
+    sync_mask = sum(1 << chain for chain in phases)
+    local = 0x400000
+    bursts = 200
+    period = 80
+    length = period * bursts + 100
+    syncs = list(range(10, length, 400))
+
+    # plan the packets and their counter events
+    plan = CounterPlan()
+    packets = {}
+    for chain, phase in phases.items():
+        for burst in range(bursts):
+            for slot in range(BURST):
+                cycle = phase + period * burst + slot
+                kind = rng.choices(("data", "masked", "reply", "error"), (35, 25, 20, 20))[0]
+                if kind in ("data", "masked"):
+                    pixel = rng.choice(masked[chain] if kind == "masked" else pixels[chain][:4])
+                    plan.add(chain, PACKETS, cycle)
+                    if kind == "masked":
+                        plan.add(chain, MASKED, cycle)
+                    synced = max(sync for sync in syncs if sync <= cycle)
+                    if cycle - synced > lifetime:
+                        plan.add(chain, TIME_FAULTS, cycle)
+                else:
+                    pixel = pixels[chain][slot % 4]
+                    plan.add(chain, CONFIG_REPLIES if kind == "reply" else ERRORS, cycle)
+                packets.setdefault(cycle, []).append((chain, kind, pixel))
+
+    # Read a counter every 200 cycles at a random phase of the bursts.
+    accesses = {}
+    targets = [(chain, counter) for chain in phases for counter in range(TIME_FAULTS + 1)]
+    for index, slot in enumerate(range(200, length - 200, 200)):
+        accesses[slot + rng.randrange(-40, 40)] = ("read",) + targets[index % len(targets)]
+
+    # Clear a reply or error counter five cycles after the packet that wraps
+    # its low bits, where no access is near and the counter stays still
+    # until the clear is surely done.
+    counts = {}
+    cleared = -2000
+    for cycle in sorted(packets):
+        for chain, kind, _ in packets[cycle]:
+            if kind not in ("reply", "error"):
+                continue
+            counter = CONFIG_REPLIES if kind == "reply" else ERRORS
+            counts[chain, counter] = counts.get((chain, counter), 0) + 1
+            clear = cycle + 5
+            if (counts[chain, counter] % 8 == 0 and clear - cleared >= 1500
+                    and all(abs(clear - other) >= 60 for other in accesses)
+                    and plan.count(chain, counter, clear + READ_SPAN, clear)
+                    == plan.count(chain, counter, cycle, clear)):
+                accesses[clear] = ("clear", chain, counter)
+                plan.clear(chain, counter, clear)
+                counts[chain, counter] = 0
+                cleared = clear
+
+    case.message("chains 6, 7, 9 and 14 at the contract's limit, counters read and cleared as they count")
+    start = case.cycle
+    for offset in range(length):
+        if offset in accesses:
+            kind, chain, counter = accesses[offset]
+            address = counter_address(chain, counter)
+            if kind == "clear":
+                case.write(address, rng.randrange(1 << 32))
+            else:
+                case.read_range(address, plan.count(chain, counter, offset - COUNT_SETTLE, offset),
+                                plan.count(chain, counter, offset + READ_SPAN, offset))
+        if offset in syncs:
+            case.sync(sync_mask, local + offset, base + start + offset)
+        for chain, kind, pixel in packets.get(offset, []):
+            counter_packet(case, rng, chain, kind, base + start + offset, pixel)
+        case.wait(1)
+    case.drain()
+    case.quiet()
+
+    # The plan must agree with the model, which gives the exact final reads.
+    for chain in phases:
+        for counter in range(TIME_FAULTS + 1):
+            if plan.count(chain, counter, length, length) != case.counters[chain][counter]:
+                raise CaseError(f"planned counter {counter} of chain {chain} differs from the model")
+    check_within_contract(case, phases)
+    case.finish()
+    return case
+
 
 CASES = {
     "workload": workload,
@@ -1252,6 +1492,8 @@ CASES = {
     "registers": registers,
     "resets": resets,
     "mixed": mixed,
+    "limits": limits,
+    "counters": counters,
 }
 
 
