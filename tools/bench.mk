@@ -1,7 +1,8 @@
 # Testbench runs in Verilator and Poppy
 
 BENCH_TOP ?= zurna_hag_tb
-BENCH_RUNS ?= workload latency contention ordering references errors stalls registers resets mixed
+BENCH_RUNS ?= workload latency contention ordering references errors stalls registers resets mixed \
+  limits counters
 BENCH_PERIOD_NS ?= 7.8125
 BENCH_JOBS ?= 4
 BENCH_DIR := $(abspath $(BUILD)/bench)
