@@ -98,13 +98,6 @@ module merge_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    slot[0] <= front_next;
-    if (arrival_valid) begin
-      slot[1] <= arrival;
-    end
-  end
-
   // least of the children's floors, passed on only while the buffer is empty
   logic least_head_valid;
   logic least_head_fault;
@@ -136,32 +129,44 @@ module merge_node
     least_bound_valid = left_bound_valid | right_bound_valid;
   end
 
-  // A buffered hit is the node's whole floor. Children's later arrivals
-  // that are earlier follow it out and are flagged, rather than waiting
-  // behind a full buffer.
+  // The floor is kept in the buffer. A buffered hit is the node's whole
+  // floor, so while the buffer holds a hit the floor is the front hit in
+  // slot 0. Children's later arrivals that are earlier follow it out and are
+  // flagged, rather than waiting behind a full buffer. While the buffer is
+  // empty, slot 0's time and fault fields hold the children's least head and
+  // slot 1's time field their least bound. Slot 1 is free then, because
+  // nothing arrives at an edge after which the buffer is empty.
+  always_ff @(posedge clk) begin
+    slot[0] <= front_next;
+    if (!front_valid_next) begin
+      slot[0].time_stamp <= least_head_time;
+      slot[0].time_fault <= least_head_fault;
+    end
+    if (arrival_valid) begin
+      slot[1] <= arrival;
+    end else if (!front_valid_next) begin
+      slot[1].time_stamp <= least_bound;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       out_head_valid <= 1'b0;
-      out_head_fault <= 1'b0;
-      out_head_time <= '0;
       out_bound_valid <= 1'b0;
-      out_bound <= '0;
     end else if (front_valid_next) begin
       out_head_valid <= 1'b1;
-      out_head_fault <= front_next.time_fault;
-      out_head_time <= front_next.time_stamp;
       out_bound_valid <= 1'b0;
     end else begin
       out_head_valid <= least_head_valid;
-      out_head_fault <= least_head_fault;
-      out_head_time <= least_head_time;
       out_bound_valid <= least_bound_valid;
-      out_bound <= least_bound;
     end
   end
 
   assign out_offer = slot_valid[0];
   assign out_hit = slot[0];
+  assign out_head_fault = slot[0].time_fault;
+  assign out_head_time = slot[0].time_stamp;
+  assign out_bound = slot[1].time_stamp;
 
   // checks
   take_one_side: assert property (@(posedge clk) disable iff (!reset_n)
@@ -170,8 +175,16 @@ module merge_node
   take_only_offered: assert property (@(posedge clk) disable iff (!reset_n)
     out_take |-> out_offer);
 
+  // The head fields are slot 0's own, so a node that offers a hit passes it
+  // as its head, and no bound, which would be read from a slot in use.
   floor_is_front: assert property (@(posedge clk) disable iff (!reset_n)
-    out_offer |-> out_head_valid && out_head_fault == slot[0].time_fault && out_head_time == slot[0].time_stamp);
+    out_offer |-> out_head_valid && !out_bound_valid);
+
+  // An empty buffer holds the children's least floor of the cycle before.
+  floor_is_least: assert property (@(posedge clk) disable iff (!reset_n)
+    !front_valid_next |=> out_head_valid == $past(least_head_valid) && out_bound_valid == $past(least_bound_valid)
+      && (!out_head_valid || (out_head_fault == $past(least_head_fault) && out_head_time == $past(least_head_time)))
+      && (!out_bound_valid || out_bound == $past(least_bound)));
 
   left_offer_is_head: assert property (@(posedge clk) disable iff (!reset_n)
     left_offer |-> left_head_valid && left_head_fault == left_hit.time_fault && left_head_time == left_hit.time_stamp);

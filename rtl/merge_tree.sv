@@ -95,7 +95,9 @@ module merge_tree
 
   assign unused_root_floor = ^{head_valid[1], head_fault[1], head_time[1], bound_valid[1], bound[1]};
 
-  // newest tile time, one level of the tree per cycle
+  // newest tile time, two levels of the tree per cycle: levels 1 and 3
+  // (nodes 8 to 15 and 2 to 3) are combinational, and levels 2 and 4 (nodes
+  // 4 to 7 and the root) are registered
   logic [TIME_BITS-1:0] latest [1:NODES-1];
   logic latest_valid [1:NODES-1];
 
@@ -105,27 +107,35 @@ module merge_tree
   end
 
   for (genvar n = 1; n < CHAINS; n++) begin : g_newest_node
+    // depth of node n below the root, 0 at the root
+    localparam int DEPTH = $clog2(n + 1) - 1;
+
     logic right_later;
+    logic [TIME_BITS-1:0] later;
+    logic later_valid;
 
     assign right_later = time_before(latest[2 * n], latest[2 * n + 1]);
+    assign later = (!latest_valid[2 * n] || (latest_valid[2 * n + 1] && right_later)) ? latest[2 * n + 1] : latest[2 * n];
+    assign later_valid = latest_valid[2 * n] | latest_valid[2 * n + 1];
 
-    always_ff @(posedge clk or negedge reset_n) begin
-      if (!reset_n) begin
-        latest[n] <= '0;
-        latest_valid[n] <= 1'b0;
-      end else begin
-        if (!latest_valid[2 * n] || (latest_valid[2 * n + 1] && right_later)) begin
-          latest[n] <= latest[2 * n + 1];
+    if (DEPTH % 2 == 0) begin : g_registered
+      always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+          latest[n] <= '0;
+          latest_valid[n] <= 1'b0;
         end else begin
-          latest[n] <= latest[2 * n];
+          latest[n] <= later;
+          latest_valid[n] <= later_valid;
         end
-        latest_valid[n] <= latest_valid[2 * n] | latest_valid[2 * n + 1];
       end
+    end else begin : g_combinational
+      assign latest[n] = later;
+      assign latest_valid[n] = later_valid;
     end
   end
 
   // Form the lateness term once for all chains. It trails the chains'
-  // newest times by 5 cycles.
+  // newest times by 3 cycles: 2 in the tree and 1 here.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lateness_term <= '0;

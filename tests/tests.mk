@@ -39,3 +39,33 @@ check-counter-saturation: $(SATURATION_MODELS) $(RTL_FILES) tests/$(SATURATION_T
 	echo "RTL: $$clean, mutant without saturation: $$mutant"; \
 	if [ $$clean = PASS ] && [ $$mutant = killed ]; then echo "check-counter-saturation: PASS"; \
 	else echo "check-counter-saturation: FAIL"; exit 1; fi
+
+# Equivalence of the merge node with the node of release 1.0, by k-induction
+MERGE_NODE_EQUIV_DIR = $(BUILD)/merge_node_equiv
+MERGE_NODE_EQUIV_MUTANT = $(BUILD)/merge_node_equiv_mutant
+MERGE_NODE_EQUIV_FILES := tests/merge_node_equiv.sby tests/merge_node_equiv.sv tests/merge_node_equiv_check.sv \
+  tests/merge_node_v10.sv rtl/zurna_pkg.sv rtl/merge_node.sv
+
+.PHONY: check-merge-node-equiv
+
+# The mutant loads slot 1's bound field a cycle late; the proof must fail on it.
+check-merge-node-equiv: $(MERGE_NODE_EQUIV_FILES)
+	@echo "merge node against the node of release 1.0"
+	@sby -f -d $(MERGE_NODE_EQUIV_DIR) tests/merge_node_equiv.sby > /dev/null 2>&1 || true
+	@grep -h 'summary: \|DONE' $(MERGE_NODE_EQUIV_DIR)/logfile.txt 2>/dev/null | sed 's/^.*\] //' || true
+	@echo "merge node with the bound a cycle late"
+	@mkdir -p $(BUILD)
+	@sed -e 's/^  logic \[TIME_BITS-1:0\] least_bound;$$/&\n  logic [TIME_BITS-1:0] least_bound_late;\n  always_ff @(posedge clk) least_bound_late <= least_bound;/' \
+	  -e 's/slot\[1\]\.time_stamp <= least_bound;/slot[1].time_stamp <= least_bound_late;/' \
+	  rtl/merge_node.sv > $(MERGE_NODE_EQUIV_MUTANT).sv
+	@if [ $$(grep -c least_bound_late $(MERGE_NODE_EQUIV_MUTANT).sv) != 3 ]; then \
+	  echo "FAIL: the mutation did not apply to rtl/merge_node.sv"; exit 1; fi
+	@sed 's|^merge_node.sv rtl/merge_node.sv$$|merge_node.sv $(abspath $(MERGE_NODE_EQUIV_MUTANT).sv)|' tests/merge_node_equiv.sby \
+	  | sby -f -d $(MERGE_NODE_EQUIV_MUTANT) > /dev/null 2>&1 || true
+	@grep -h 'summary: \|DONE' $(MERGE_NODE_EQUIV_MUTANT)/logfile.txt 2>/dev/null | sed 's/^.*\] //' || true
+	@proof=FAIL; mutant=survived; \
+	if [ "$$(cat $(MERGE_NODE_EQUIV_DIR)/status 2>/dev/null | cut -d' ' -f1)" = PASS ]; then proof=PASS; fi; \
+	if [ "$$(cat $(MERGE_NODE_EQUIV_MUTANT)/status 2>/dev/null | cut -d' ' -f1)" = FAIL ]; then mutant=killed; fi; \
+	echo "proof: $$proof, mutant with the bound a cycle late: $$mutant"; \
+	if [ $$proof = PASS ] && [ $$mutant = killed ]; then echo "check-merge-node-equiv: PASS"; \
+	else echo "check-merge-node-equiv: FAIL"; exit 1; fi
