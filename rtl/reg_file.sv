@@ -51,7 +51,6 @@ module reg_file
 
   // storage
   chain_events_t [CHAINS-1:0] events_seen;
-  logic [31:0] counter [CHAINS][8];
   logic [CHAINS-1:0] bank_enable;
   logic [CHAINS-1:0] bank_clk;
   logic settings_enable;
@@ -123,12 +122,81 @@ module reg_file
   end
 
   // count the events of each chain
+  // Each counter keeps its low 3 bits with an incrementer of its own. A carry
+  // out of them sets the counter's carry flag, and the bank's 29-bit
+  // incrementer adds it into the upper 29 bits in the counter's slot. The
+  // slots take turns, counter 0 to 6, the same in every bank. The upper bits
+  // of a counter load only in its slot, behind a clock gate of their own.
+  //
+  // No carry is lost: the low bits wrap at most once in 8 edges, and a carry
+  // set at an edge is added at the next edge of its slot, one of the next 7,
+  // so it waits at most 6 cycles behind the other six counters of the bank.
+  // A write clears the low bits and the flag at its own edge, and the upper
+  // bits at the edge of the counter's slot, that edge or one of the next 6.
+  // Until then the low bits stay below 7 (1, then at most 5 increments), so
+  // no carry is set, and the core makes no other request (the register
+  // handshake spaces requests by at least a reg_clk cycle of 5 core cycles
+  // plus the synchronizers), so no read sees the old upper bits.
+  //
   // A write clears a counter, and an increment in the same cycle leaves 1.
+  // A counter stops at 0xFFFFFFFF: low bits 7 and upper bits all ones, or one
+  // below all ones with a carry pending.
+  localparam int LOW_BITS = 3;
+  localparam int UPPER_BITS = 32 - LOW_BITS;
+
+  // a counter as stored: upper bits, carry flag and low bits
+  typedef struct packed {
+    logic [UPPER_BITS-1:0] upper;
+    logic carry;
+    logic [LOW_BITS-1:0] low;
+  } stored_count_t;
+
+  stored_count_t stored [CHAINS][8];
+  logic [CHAINS-1:0][COUNTERS-1:0][31:0] count_now;
+  logic [CHAINS-1:0][COUNTERS-1:0][31:0] count_next;
+  logic [2:0] slot;
+  logic clear_pending;
+  logic clear_upper;
+
+  // the slot of the carries, counter 0 to 6
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slot <= '0;
+    end else if (slot == 3'(COUNTERS - 1)) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 3'd1;
+    end
+  end
+
+  // clear the upper bits of the written counter in its slot
+  // The counter is the one that core_address names, which holds until the
+  // next request.
+  assign clear_upper = (counter_write | clear_pending) & (counter_number == slot);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= (counter_write | clear_pending) & ~clear_upper;
+    end
+  end
+
   for (genvar c = 0; c < CHAINS; c++) begin : g_bank
     logic bank_write;
+    logic bank_clear_upper;
+    logic [UPPER_BITS-1:0] slot_upper;
+    logic [UPPER_BITS-1:0] upper_next;
 
     assign bank_write = counter_write & (counter_chain == c[3:0]);
-    assign bank_enable[c] = (|events_seen[c]) | bank_write | ~reset_n;
+    assign bank_clear_upper = clear_upper & (counter_chain == c[3:0]);
+
+    // the bank's incrementer, on the counter of the slot
+    assign slot_upper = stored[c][slot].upper;
+    assign upper_next = bank_clear_upper ? '0 : slot_upper + UPPER_BITS'(1);
+
+    // the low bits and carry flags of the bank
+    assign bank_enable[c] = (|events_seen[c]) | bank_write | stored[c][slot].carry | ~reset_n;
 
     clock_gate u_bank_gate (
       .clk(clk),
@@ -138,41 +206,122 @@ module reg_file
     );
 
     // read the unused eighth place as 0
-    assign counter[c][7] = '0;
+    assign stored[c][7] = '0;
 
     for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
       logic clear;
       logic increment;
-      logic [31:0] count;
+      logic in_slot;
+      logic saturated;
+      logic step;
+      logic wrap;
+      logic upper_enable;
+      logic upper_clk;
+      logic [LOW_BITS-1:0] low;
+      logic carry;
+      logic [UPPER_BITS-1:0] upper;
 
       assign clear = bank_write & (counter_number == k[2:0]);
       assign increment = events_seen[c][k];
+      assign in_slot = slot == k[2:0];
+      assign saturated = (&low) & (&upper[UPPER_BITS-1:1]) & (upper[0] | carry);
+      assign step = increment & ~saturated;
+      assign wrap = step & (&low);
 
       always_ff @(posedge bank_clk[c] or negedge reset_n) begin
         if (!reset_n) begin
-          count <= '0;
+          low <= '0;
+          carry <= 1'b0;
         end else if (clear) begin
-          count <= {31'd0, increment};
-        end else if (increment & (count != '1)) begin
-          count <= count + 32'd1;
+          low <= {{(LOW_BITS - 1){1'b0}}, increment};
+          carry <= 1'b0;
+        end else begin
+          low <= low + LOW_BITS'(step);
+          carry <= wrap | (carry & ~in_slot);
         end
       end
 
-      assign counter[c][k] = count;
+      // the upper bits load in the slot, for a carry or a clear
+      assign upper_enable = (in_slot & (carry | bank_clear_upper)) | ~reset_n;
+
+      clock_gate u_upper_gate (
+        .clk(clk),
+        .enable(upper_enable),
+        .test_mode(test_mode),
+        .gated_clk(upper_clk)
+      );
+
+      always_ff @(posedge upper_clk or negedge reset_n) begin
+        if (!reset_n) begin
+          upper <= '0;
+        end else begin
+          upper <= upper_next;
+        end
+      end
+
+      assign stored[c][k] = {upper, carry, low};
+
+      // checks
+      // the count that a read returns, with the upper bits of a write not yet
+      // cleared taken as 0, and the count after the edge
+      logic upper_stale;
+      logic [31:0] value;
+
+      assign upper_stale = clear_pending & (counter_chain == c[3:0]) & (counter_number == k[2:0]);
+      assign value = {(upper_stale ? '0 : upper) + UPPER_BITS'(carry), low};
+      assign count_now[c][k] = value;
+      assign count_next[c][k] = clear ? 32'(increment) : value + 32'(step);
+
+      // A carry is set only while none is pending, so none is lost.
+      carry_not_lost: assert property (@(posedge clk) disable iff (!reset_n)
+        wrap && !clear |-> !carry);
+
+      // A pending carry never meets upper bits that are all ones, so the
+      // bank's incrementer never wraps.
+      carry_below_top: assert property (@(posedge clk) disable iff (!reset_n)
+        carry |-> upper != '1);
+
+      // The low bits of a cleared counter do not wrap before its upper bits clear.
+      clear_before_wrap: assert property (@(posedge clk) disable iff (!reset_n)
+        upper_stale |-> !wrap && !carry);
+
+      // The counter stops exactly at 0xFFFFFFFF.
+      stops_at_top: assert property (@(posedge clk) disable iff (!reset_n)
+        saturated == (value == '1));
     end
   end
 
-  // Select each chain's counter a cycle ahead, because the 112 counters
-  // spread too far for one level of multiplexers in a cycle. The read is
-  // answered a cycle later to match.
-  logic [31:0] chain_value [CHAINS];
+  // checks
+  // Each edge adds the increment to every count, or clears it to the increment.
+  // This one check covers all counters from outside the loops, because
+  // in Verilator 5.046 $past shares one history between the copies of a loop.
+  count_exact: assert property (@(posedge clk) disable iff (!reset_n)
+    count_now == $past(count_next));
+
+  // The written counter and the request stay until its upper bits clear.
+  clear_alone: assert property (@(posedge clk) disable iff (!reset_n)
+    clear_pending |-> !core_request && $stable(core_address));
+
+  slot_in_range: assert property (@(posedge clk) disable iff (!reset_n)
+    slot < 3'(COUNTERS));
+
+  // Select the counter within each group of four chains a cycle ahead,
+  // because the 112 counters spread too far for one level of multiplexers in
+  // a cycle. The read is answered a cycle later to match, selects the group
+  // and adds the pending carry then.
+  localparam int GROUPS = CHAINS / 4;
+
+  stored_count_t group_value [GROUPS];
+  stored_count_t read_count;
   logic request_delayed;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CHAINS; c++) begin
-      chain_value[c] <= counter[c][counter_number];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_value[g] <= stored[{2'(g), counter_chain[1:0]}][counter_number];
     end
   end
+
+  assign read_count = group_value[counter_chain[3:2]];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -200,7 +349,7 @@ module reg_file
         default: read_value = '0;
       endcase
     end else if (in_counters) begin
-      read_value = chain_value[counter_chain];
+      read_value = {read_count.upper + UPPER_BITS'(read_count.carry), read_count.low};
     end
   end
 

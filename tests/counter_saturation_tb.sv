@@ -127,6 +127,24 @@ module counter_saturation_tb;
     repeat (10) @(negedge clk);
   endtask
 
+  // Load a state into the counter's upper bits, carry flag and low bits
+  // between two edges of clk. The registers keep it when released, until
+  // they next load. The load changes the count between two edges, so the
+  // checks of reg_file are off until two edges later.
+  task automatic preload(input logic [28:0] upper, input logic carry, input logic [2:0] low);
+    $assertoff(0, dut.u_reg_file);
+    force dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].upper = upper;
+    force dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].carry = carry;
+    force dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].low = low;
+    #1;
+    release dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].upper;
+    release dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].carry;
+    release dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].low;
+    repeat (2) @(posedge clk);
+    #1;
+    $asserton(0, dut.u_reg_file);
+  endtask
+
   initial begin
     logic [31:0] unused;
 
@@ -140,11 +158,10 @@ module counter_saturation_tb;
     repeat (8) @(negedge reg_clk);
     check_counter("after reset", '0);
 
+    // upper bits all ones
     $display("preloading the counter with %h", PRELOAD);
     @(negedge clk);
-    force dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].count = PRELOAD;
-    @(negedge clk);
-    release dut.u_reg_file.g_bank[CHAIN].g_counter[COUNTER].count;
+    preload(PRELOAD[31:3], 1'b0, PRELOAD[2:0]);
     check_counter("after the preload", PRELOAD);
 
     $display("sending 3 packets with bad parity on chain %0d", CHAIN);
@@ -162,6 +179,55 @@ module counter_saturation_tb;
     $display("clearing the counter by a write");
     access(1'b1, COUNTER_ADDRESS, 32'h1234_5678, unused);
     check_counter("after the clear", '0);
+
+    // upper bits one below all ones, and the low bits carry into them
+    $display("preloading the counter with fffffff5");
+    @(negedge clk);
+    preload(29'h1FFF_FFFE, 1'b0, 3'd5);
+    check_counter("below the last carry", 32'hFFFF_FFF5);
+
+    $display("sending 3 packets, the last carrying into the upper bits");
+    send_errors(3);
+    check_counter("after the last carry", 32'hFFFF_FFF8);
+
+    $display("sending 10 more, 3 beyond the top");
+    send_errors(10);
+    check_counter("saturated after the last carry", '1);
+
+    // A read in a cycle in which the last carry is pending adds it. The state
+    // is loaded in the cycle of the core request, so the carry is still
+    // pending when the read selects the counter.
+    $display("reading while the last carry is pending, upper bits one below all ones");
+    fork
+      check_counter("read with the last carry pending", 32'hFFFF_FFFD);
+      begin
+        @(posedge dut.u_reg_file.core_request);
+        @(negedge clk);
+        preload(29'h1FFF_FFFE, 1'b1, 3'd5);
+      end
+    join
+
+    $display("sending 10 more, 8 beyond the top");
+    send_errors(10);
+    check_counter("saturated after the pending carry", '1);
+
+    // An increment that meets low bits 7 while the last carry is still
+    // pending must stop too. The bank adds a carry within 7 edges, so the low
+    // bits cannot reach 7 before it is added; the state is loaded by force
+    // just before the edge of the increment.
+    $display("one packet at the top with the last carry pending");
+    fork
+      send_errors(1);
+      begin
+        @(negedge clk iff dut.u_reg_file.events_seen[CHAIN].error);
+        preload(29'h1FFF_FFFE, 1'b1, 3'd7);
+      end
+    join
+    check_counter("saturated with the last carry pending", '1);
+
+    $display("clearing the counter by a write");
+    access(1'b1, COUNTER_ADDRESS, 32'h0, unused);
+    check_counter("after the second clear", '0);
 
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);

@@ -21,21 +21,39 @@ define saturation_run
 @cat $(1)/run.log
 endef
 
-# The mutant wraps the counters at the top instead of holding them there.
+# Two mutants of rtl/reg_file.sv, each a sed of the line that finds the top:
+# - no_saturation: the counters wrap at the top instead of holding there.
+# - no_pending_carry: the top is found from the upper bits alone, so that a
+#   counter whose upper bits are one below all ones with a carry pending wraps.
+# A mutant is killed when the run ends in BENCH FAIL or stops at a failed
+# assertion of the RTL.
+SATURATION_MUTANTS := no_saturation no_pending_carry
+SATURATION_SED_no_saturation := s/assign saturated = .*;/assign saturated = 1'b0;/
+SATURATION_SED_no_pending_carry := s/(upper\[0\] | carry)/upper[0]/
+
 check-counter-saturation: $(SATURATION_MODELS) $(RTL_FILES) tests/$(SATURATION_TOP).sv
 	@echo "counter saturation on the RTL"
 	$(call saturation_run,$(SATURATION_DIR)/rtl,$(RTL_FILES))
-	@echo "counter saturation on the RTL without saturation"
-	@mkdir -p $(SATURATION_DIR)/mutant
-	@sed "s/count != '1/1'b1/" rtl/reg_file.sv > $(SATURATION_DIR)/mutant/reg_file.sv
-	@if cmp -s rtl/reg_file.sv $(SATURATION_DIR)/mutant/reg_file.sv; then \
-	  echo "FAIL: the mutation changed nothing in rtl/reg_file.sv"; exit 1; fi
-	$(call saturation_run,$(SATURATION_DIR)/mutant,$(patsubst rtl/reg_file.sv,$(SATURATION_DIR)/mutant/reg_file.sv,$(RTL_FILES)))
-	@clean=FAIL; mutant=survived; \
+	$(foreach mutant,$(SATURATION_MUTANTS),$(call saturation_mutant,$(mutant)))
+	@clean=FAIL; survivors=""; \
 	if grep -q '^BENCH PASS' $(SATURATION_DIR)/rtl/run.log && ! grep -q 'BENCH FAIL\|%Error' $(SATURATION_DIR)/rtl/run.log; then \
 	  clean=PASS; fi; \
-	if grep -q '^BENCH FAIL' $(SATURATION_DIR)/mutant/run.log && ! grep -q '^BENCH PASS' $(SATURATION_DIR)/mutant/run.log; then \
-	  mutant=killed; fi; \
-	echo "RTL: $$clean, mutant without saturation: $$mutant"; \
-	if [ $$clean = PASS ] && [ $$mutant = killed ]; then echo "check-counter-saturation: PASS"; \
+	for mutant in $(SATURATION_MUTANTS); do \
+	  log=$(SATURATION_DIR)/$$mutant/run.log; \
+	  if grep -q '^BENCH FAIL\|%Error' $$log && ! grep -q '^BENCH PASS' $$log; then \
+	    echo "mutant $$mutant: killed"; else echo "mutant $$mutant: survived"; survivors="$$survivors $$mutant"; fi; \
+	done; \
+	echo "RTL: $$clean, mutants surviving:$${survivors:- none}"; \
+	if [ $$clean = PASS ] && [ -z "$$survivors" ]; then echo "check-counter-saturation: PASS"; \
 	else echo "check-counter-saturation: FAIL"; exit 1; fi
+
+# $(call saturation_mutant,NAME)
+define saturation_mutant
+@echo "counter saturation on the RTL with mutant $(1)"
+@mkdir -p $(SATURATION_DIR)/$(1)
+@sed "$(SATURATION_SED_$(1))" rtl/reg_file.sv > $(SATURATION_DIR)/$(1)/reg_file.sv
+@if cmp -s rtl/reg_file.sv $(SATURATION_DIR)/$(1)/reg_file.sv; then \
+  echo "FAIL: the mutation $(1) changed nothing in rtl/reg_file.sv"; exit 1; fi
+$(call saturation_run,$(SATURATION_DIR)/$(1),$(patsubst rtl/reg_file.sv,$(SATURATION_DIR)/$(1)/reg_file.sv,$(RTL_FILES)))
+
+endef
