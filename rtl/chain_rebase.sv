@@ -4,6 +4,7 @@ module chain_rebase
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic test_mode,
   input  logic sync_load,
   input  logic [23:0] sync_local,
   input  logic [39:0] sync_time,
@@ -35,11 +36,18 @@ module chain_rebase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sync_load) begin
-      reference_local <= sync_local;
-      reference_time <= sync_time;
-    end
+  logic reference_clk;
+
+  clock_gate u_reference_gate (
+    .clk(clk),
+    .enable(sync_load),
+    .test_mode(test_mode),
+    .gated_clk(reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference_local <= sync_local;
+    reference_time <= sync_time;
   end
 
   // count the reference age

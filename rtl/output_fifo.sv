@@ -2,6 +2,7 @@
 module output_fifo (
   input  logic clk,
   input  logic reset_n,
+  input  logic test_mode,
 
   // points from the depth unit
   input  logic in_valid,
@@ -146,9 +147,18 @@ module output_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival_valid) begin
-      queue[queue_tail] <= arrival;
+  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(arrival_valid && queue_tail == 2'(entry)),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[entry] <= arrival;
     end
   end
 

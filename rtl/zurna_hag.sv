@@ -155,6 +155,7 @@ module zurna_hag
     chain_rebase u_rebase (
       .clk(clk),
       .reset_n(reset_n),
+      .test_mode(test_mode),
       .sync_load(sync_valid_q & sync_chains_q[chain]),
       .sync_local(sync_local_q),
       .sync_time(sync_time_q),
@@ -268,6 +269,7 @@ module zurna_hag
   output_fifo u_output (
     .clk(clk),
     .reset_n(reset_n),
+    .test_mode(test_mode),
     .in_valid(point_valid),
     .in_point(point),
     .in_ready(point_ready),
