@@ -433,8 +433,8 @@ The port uses a four-phase level handshake on ``reg_clk``:
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must hold while ``reg_req`` is
 high. A request takes about 6 ``reg_clk`` cycles when the core is idle. A
 table access waits for a cycle in which the table's lane reads no hit, so it
-can take longer while that lane is busy. An access that has waited 16 core
-cycles takes the next cycle even if a hit is waiting. Within the input
+can take longer while that lane is busy. An access takes the table in its
+16th waiting core cycle even if a hit is waiting. Within the input
 contract the lane is idle again sooner, so this never delays a hit. Beyond
 the contract the delayed hits can be lost as lane drops. Reads of unmapped addresses return 0,
 and writes to them have no effect. Bits that a register does not use read as

@@ -175,8 +175,8 @@ its hits wait. Its queue then shrinks by one every second cycle, and the
 contract allows its sixth packet only at edge e+15 (5 + 16/16 packets in 16
 cycles), when the queue is empty. The partner chain never takes more than
 every second turn, whatever it sends. A table access takes the lane only when
-no hit is offered, or after waiting 15 cycles, and within the contract the
-lane is idle within 10 cycles. So within the contract a queue holds at most 3
+no hit is offered, or in its 16th waiting cycle, and within the contract
+the lane is idle within 10 cycles. So within the contract a queue holds at most 3
 hits, and a fourth arrival while 3 wait is beyond the contract and is counted
 as a lane drop.
 
