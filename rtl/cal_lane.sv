@@ -24,10 +24,12 @@ module cal_lane
   localparam logic [2:0] LANE_BITS = LANE[2:0];
 
   // queue state
-  lane_hit_t queue_entry [2][4];
-  logic [1:0] write_pointer [2];
-  logic [1:0] read_pointer [2];
-  logic [2:0] queue_count [2];
+  // Each chain's queue is a shift register of three entries. A stored hit
+  // enters entry 0 and moves the others up by one, so the oldest hit is in
+  // entry count - 1 and the count is the only state besides the entries.
+  localparam int QUEUE = 3;
+  lane_hit_t queue_entry [2][QUEUE];
+  logic [1:0] queue_count [2];
   logic [1:0] queue_empty;
   logic [1:0] queue_full;
   logic [1:0] offer;
@@ -35,6 +37,7 @@ module cal_lane
   logic [1:0] pop;
   logic [1:0] store;
   logic [1:0] overflow;
+  lane_hit_t queue_head [2];
   lane_hit_t candidate [2];
   lane_hit_t selected;
   logic serve;
@@ -97,10 +100,15 @@ module cal_lane
   // offer the queue head, or the new hit when the queue is empty
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      queue_empty[c] = queue_count[c] == 3'd0;
-      queue_full[c] = queue_count[c] == 3'd4;
+      queue_empty[c] = queue_count[c] == 2'd0;
+      queue_full[c] = queue_count[c] == 2'(QUEUE);
       offer[c] = ~queue_empty[c] | rebased_valid[c];
-      candidate[c] = queue_empty[c] ? rebased[c] : queue_entry[c][read_pointer[c]];
+      case (queue_count[c])
+        2'd1: queue_head[c] = queue_entry[c][0];
+        2'd2: queue_head[c] = queue_entry[c][1];
+        default: queue_head[c] = queue_entry[c][2];
+      endcase
+      candidate[c] = queue_empty[c] ? rebased[c] : queue_head[c];
     end
   end
 
@@ -151,27 +159,23 @@ module cal_lane
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int c = 0; c < 2; c++) begin
-        write_pointer[c] <= '0;
-        read_pointer[c] <= '0;
         queue_count[c] <= '0;
       end
     end else begin
       for (int c = 0; c < 2; c++) begin
-        if (store[c]) begin
-          write_pointer[c] <= write_pointer[c] + 2'd1;
-        end
-        if (pop[c]) begin
-          read_pointer[c] <= read_pointer[c] + 2'd1;
-        end
-        queue_count[c] <= queue_count[c] + {2'b0, store[c]} - {2'b0, pop[c]};
+        queue_count[c] <= queue_count[c] + {1'b0, store[c]} - {1'b0, pop[c]};
       end
     end
   end
 
+  // A pop leaves the entries as they are and only lowers the count.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
       if (store[c]) begin
-        queue_entry[c][write_pointer[c]] <= rebased[c];
+        queue_entry[c][0] <= rebased[c];
+        for (int k = 1; k < QUEUE; k++) begin
+          queue_entry[c][k] <= queue_entry[c][k - 1];
+        end
       end
     end
   end
@@ -316,5 +320,13 @@ module cal_lane
   assign hit.charge = hit_charge;
   assign hit.time_fault = hit_fault;
   assign hit.saturated = hit_saturated;
+
+  // checks
+  // The count taken one bit wider never passes 3 after an update, so no hit
+  // is stored in a full queue and none is popped from an empty one.
+  for (genvar c = 0; c < 2; c++) begin : g_queue_check
+    queue_bound: assert property (@(posedge clk) disable iff (!reset_n)
+      3'(queue_count[c]) + 3'(store[c]) - 3'(pop[c]) <= 3'(QUEUE));
+  end
 
 endmodule
