@@ -164,8 +164,32 @@ module depth_unit
       pair_paired <= paired;
       pair_drift_high <= drift_high;
       pair_drift <= drift_used;
-      carried <= carried_next;
     end
+  end
+
+  // Keep only the bits of each carried row that can be 1. Partial product i
+  // spans bits i to i + 23; a sum row spans the bits of its three rows, and a
+  // carry row the bits where two of them overlap, one place up.
+  localparam int ROW_LO [CARRIED_ROWS] = '{0, 3, 5, 7, 9, 12, 14};
+  localparam int ROW_HI [CARRIED_ROWS] = '{28, 26, 31, 32, 37, 35, 37};
+
+  for (genvar r = 0; r < CARRIED_ROWS; r++) begin : g_carried
+    localparam row_t KEPT = row_t'(((40'd1 << (ROW_HI[r] + 1)) - 40'd1) & ~((40'd1 << ROW_LO[r]) - 40'd1));
+    logic [ROW_HI[r]:ROW_LO[r]] kept;
+
+    always_ff @(posedge clk) begin
+      if (pair_load) begin
+        kept <= carried_next[r][ROW_HI[r]:ROW_LO[r]];
+      end
+    end
+
+    always_comb begin
+      carried[r] = '0;
+      carried[r][ROW_HI[r]:ROW_LO[r]] = kept;
+    end
+
+    carried_outside_zero: assert property (@(posedge clk) disable iff (!reset_n)
+      pair_load |-> (carried_next[r] & ~KEPT) == '0);
   end
 
   // finish the multiply
