@@ -6,6 +6,7 @@ module cal_lane
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic test_mode,
   input  logic [1:0] rebased_valid,
   input  lane_hit_t [1:0] rebased,
   input  logic table_request,
@@ -169,13 +170,20 @@ module cal_lane
   end
 
   // A pop leaves the entries as they are and only lowers the count.
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (store[c]) begin
-        queue_entry[c][0] <= rebased[c];
-        for (int k = 1; k < QUEUE; k++) begin
-          queue_entry[c][k] <= queue_entry[c][k - 1];
-        end
+  for (genvar c = 0; c < 2; c++) begin : g_queue
+    logic queue_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(store[c]),
+      .test_mode(test_mode),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_entry[c][0] <= rebased[c];
+      for (int k = 1; k < QUEUE; k++) begin
+        queue_entry[c][k] <= queue_entry[c][k - 1];
       end
     end
   end

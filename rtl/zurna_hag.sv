@@ -178,6 +178,7 @@ module zurna_hag
     ) u_lane (
       .clk(clk),
       .reset_n(reset_n),
+      .test_mode(test_mode),
       .rebased_valid(rebased_valid[2*lane +: 2]),
       .rebased(rebased[2*lane +: 2]),
       .table_request(table_request[lane]),
