@@ -122,8 +122,10 @@ set clock_max_skew 0.20
 set insertion_limit 3.0
 
 # Macro clock feed
-# The SRAM clock pins lead the flops that capture their read data by 0.2 to 0.4 ns.
-set macro_clock_lead 0.30
+# The SRAM clock pins lead the flops that capture their read data by 0.35 to 0.55 ns at the slow
+# corner, so that they still lead by over 0.1 ns at the fast one, where every delay of the tree shrinks
+# to about 0.42, and the hold of the SRAM inputs gains the same.
+set macro_clock_lead 0.45
 set macro_clock_buffer sg13g2_buf_4
 set macro_feed_delay 0.12
 set macro_feed_per_um 0.0002

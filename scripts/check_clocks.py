@@ -8,7 +8,7 @@ from pathlib import Path
 
 INSERTION_LIMIT_NS = 3.0
 PORT_SPREAD_LIMIT_NS = 0.300
-SRAM_LEAD_NS = (0.2, 0.4)
+SRAM_LEAD_NS = {"slow": (0.35, 0.55), "fast": (0.10, 0.30)}
 
 CLOCK_LINE = re.compile(r"^clocks: (\S+)\s+(\d+) registers, arrival ([-\d.]+) to ([-\d.]+) ns, "
                         r"mean ([-\d.]+) ns, latest ([-\d.]+) ns")
@@ -59,18 +59,17 @@ def check_report(path, mode, corner):
         if float(spread) > PORT_SPREAD_LIMIT_NS:
             failures.append(f"{mode} {corner} {name}: port register {spread} ns from the mean")
 
-    # SRAM clock pins, inside the insertion limit, and early at the slow corner
+    # SRAM clock pins, inside the insertion limit, and early at both corners
     leads = [float(match.group(4)) for match in macros]
     latest = max(float(match.group(3)) for match in macros)
     say(f"{mode} {corner} SRAM clock pins: latest {latest:.3f} ns, lead {min(leads):.3f} to {max(leads):.3f} ns")
     if latest > INSERTION_LIMIT_NS:
         failures.append(f"{mode} {corner} SRAM clock pins: insertion {latest:.3f} ns over {INSERTION_LIMIT_NS}")
-    if corner == "slow":
-        for match in macros:
-            lead = float(match.group(4))
-            if not SRAM_LEAD_NS[0] <= lead <= SRAM_LEAD_NS[1]:
-                failures.append(f"{mode} {corner} {match.group(1)}: lead {lead:.3f} ns outside "
-                                f"{SRAM_LEAD_NS[0]} to {SRAM_LEAD_NS[1]}")
+    low, high = SRAM_LEAD_NS[corner]
+    for match in macros:
+        lead = float(match.group(4))
+        if not low <= lead <= high:
+            failures.append(f"{mode} {corner} {match.group(1)}: lead {lead:.3f} ns outside {low} to {high}")
 
     say(f"{mode} {corner} utilization {areas[-1].group(2)}% ({areas[-1].group(1)} um2 of cells)")
     return failures
