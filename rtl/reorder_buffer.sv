@@ -2,7 +2,9 @@
 module reorder_buffer
   import zurna_pkg::*;
 #(
-  parameter int DEPTH = REORDER_DEPTH
+  parameter int DEPTH = REORDER_DEPTH,
+  // chain number, bits 11:8 of the pixel ID of every hit of the buffer
+  parameter int CHAIN = 0
 ) (
   input  logic clk,
   input  logic reset_n,
@@ -42,6 +44,76 @@ module reorder_buffer
 
   typedef logic [INDEX_BITS-1:0] index_t;
 
+  // A hit as stored, without the chain number in the top bits of its pixel
+  // ID, which every hit of buffer CHAIN carries alike.
+  localparam int PIXEL_LOW_BITS = 8;
+  localparam int CHAIN_BITS = PIXEL_BITS - PIXEL_LOW_BITS;
+
+  typedef struct packed {
+    logic [TIME_BITS-1:0] time_stamp;
+    logic [PIXEL_LOW_BITS-1:0] pixel_low;
+    logic [CHARGE_BITS-1:0] charge;
+    logic time_fault;
+    logic saturated;
+  } stored_t;
+
+  function automatic stored_t to_stored(input hit_t hit);
+    stored_t result;
+    result.time_stamp = hit.time_stamp;
+    result.pixel_low = hit.pixel[PIXEL_LOW_BITS-1:0];
+    result.charge = hit.charge;
+    result.time_fault = hit.time_fault;
+    result.saturated = hit.saturated;
+    return result;
+  endfunction
+
+  function automatic hit_t to_hit(input stored_t stored);
+    hit_t result;
+    result.time_stamp = stored.time_stamp;
+    result.pixel = {CHAIN_BITS'(CHAIN), stored.pixel_low};
+    result.charge = stored.charge;
+    result.time_fault = stored.time_fault;
+    result.saturated = stored.saturated;
+    return result;
+  endfunction
+
+  // Carry out of the low n bits of a sum, from its generate and propagate
+  // bits and a carry in, combined pairwise in a tree of six levels.
+  function automatic logic carry_tree(
+    input logic [TIME_BITS-1:0] g,
+    input logic [TIME_BITS-1:0] p,
+    input logic carry_in,
+    input int n
+  );
+    logic [63:0] gg;
+    logic [63:0] pp;
+    for (int i = 0; i < 64; i++) begin
+      gg[i] = i < n ? g[i] : 1'b0;
+      pp[i] = i < n ? p[i] : 1'b1;
+    end
+    gg[0] = gg[0] | (pp[0] & carry_in);
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        gg[k] = gg[2*k+1] | (pp[2*k+1] & gg[2*k]);
+        pp[k] = pp[2*k+1] & pp[2*k];
+      end
+    end
+    return gg[0];
+  endfunction
+
+  // time_before of zurna_pkg, a before b modulo 2^40: the sign of
+  // a - b = a + ~b + 1, with its carry formed in a tree. Every compare of
+  // the buffer uses it, because synthesis builds the buffer from it with
+  // less area and more slack than from the subtraction of time_before.
+  function automatic logic before_tree(
+    input logic [TIME_BITS-1:0] a,
+    input logic [TIME_BITS-1:0] b
+  );
+    logic [TIME_BITS-1:0] nb;
+    nb = ~b;
+    return a[TIME_BITS-1] ^ nb[TIME_BITS-1] ^ carry_tree(a & nb, a | nb, 1'b1, TIME_BITS - 1);
+  endfunction
+
   // faulted hits sort first and keep their arrival order
   function automatic logic sorts_before(
     input logic a_fault,
@@ -55,7 +127,7 @@ module reorder_buffer
     end else if (a_fault) begin
       result = 1'b1;
     end else begin
-      result = time_before(a_time, b_time);
+      result = before_tree(a_time, b_time);
     end
     return result;
   endfunction
@@ -63,23 +135,20 @@ module reorder_buffer
   // Hits stay in the slot that they arrived in. Rank k of the time order is
   // held by slot order[k], and order is always a permutation of the slots:
   // the ranks at and above the occupancy name the free slots.
-  hit_t slot [DEPTH];
+  stored_t slot [DEPTH];
   index_t order [DEPTH];
   logic [DEPTH-1:0] entry_valid;
-  hit_t head;
-  hit_t push_hit;
+  stored_t head;
+  stored_t push_hit;
   logic push_valid;
 
   logic [TIME_BITS-1:0] bound;
-  logic [TIME_BITS-1:0] window_term;
-  logic window_term_valid;
   logic [TIME_BITS-1:0] pushed_term;
   logic pushed_term_valid;
   logic [TIME_BITS-1:0] start_term;
   logic start_term_valid;
 
   logic [31:0] idle_count;
-  logic good_seen;
 
   assign head = slot[order[0]];
 
@@ -108,7 +177,7 @@ module reorder_buffer
   logic push_free;
   logic pop;
   logic insert_lands;
-  hit_t pushed_hit;
+  stored_t pushed_hit;
 
   assign full = entry_valid[DEPTH - 1];
   assign head_leaves = leaf_take & !push_valid;
@@ -116,7 +185,7 @@ module reorder_buffer
   assign push_free = !push_valid | leaf_take;
   assign pop = head_leaves | (push_event & !goes_before[0]);
   assign insert_lands = insert_valid & !(push_event & goes_before[0]);
-  assign pushed_hit = goes_before[0] ? insert_hit : head;
+  assign pushed_hit = goes_before[0] ? to_stored(insert_hit) : head;
 
   // The arrival takes the slot of the first free rank, or the head's slot
   // when the buffer is full. Both depend on registers only.
@@ -137,7 +206,7 @@ module reorder_buffer
   // slot storage, one clock gate per slot
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
     logic slot_clk;
-    hit_t stored;
+    stored_t stored;
 
     clock_gate u_gate (
       .clk(clk),
@@ -147,7 +216,7 @@ module reorder_buffer
     );
 
     always_ff @(posedge slot_clk) begin
-      stored <= insert_hit;
+      stored <= to_stored(insert_hit);
     end
 
     assign slot[s] = stored;
@@ -253,18 +322,19 @@ module reorder_buffer
 
   // The count runs one ahead, so that it is the number of cycles since the
   // last good hit as of the next edge and meets the timeout without an adder.
+  // Whether the chain has had a good hit since reset is newest_valid, which
+  // is set by the first good hit and cleared only by reset.
   always_comb begin
     if (good_insert) begin
       holding_next = chain_enable & reference_valid & (idle_timeout != '0);
     end else begin
-      holding_next = chain_enable & reference_valid & good_seen & (idle_count < idle_timeout);
+      holding_next = chain_enable & reference_valid & newest_valid & (idle_count < idle_timeout);
     end
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       idle_count <= '0;
-      good_seen <= 1'b0;
       holding <= 1'b0;
     end else begin
       if (good_insert) begin
@@ -272,7 +342,6 @@ module reorder_buffer
       end else if (idle_count != '1) begin
         idle_count <= idle_count + 32'd1;
       end
-      good_seen <= good_seen | good_insert;
       holding <= holding_next;
     end
   end
@@ -281,7 +350,7 @@ module reorder_buffer
   logic newest_load;
   logic newest_clk;
 
-  assign newest_load = good_insert & (!newest_valid | time_before(newest, insert_hit.time_stamp));
+  assign newest_load = good_insert & (!newest_valid | before_tree(newest, insert_hit.time_stamp));
 
   // The gates of registers with a reset also open during reset, so that a
   // simulation that starts with the reset already low loads the reset values.
@@ -302,7 +371,7 @@ module reorder_buffer
     end
   end
 
-  // window term and valid bits of the bound terms
+  // valid bits of the pushed and start terms
   logic pushed_load;
 
   assign pushed_load = push_event & !pushed_hit.time_fault;
@@ -321,13 +390,9 @@ module reorder_buffer
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      window_term <= '0;
-      window_term_valid <= 1'b0;
       pushed_term_valid <= 1'b0;
       start_term_valid <= 1'b0;
     end else begin
-      window_term <= newest - {8'd0, local_window};
-      window_term_valid <= newest_valid;
       pushed_term_valid <= holding_next & (pushed_term_valid | pushed_load);
       start_term_valid <= holding_next & (holding ? start_term_valid : last_released_valid);
     end
@@ -375,32 +440,77 @@ module reorder_buffer
   // that the chain can still deliver.
   localparam logic [TIME_BITS-1:0] BOUND_SEED_DISTANCE = 40'h40_0000_0000;
 
-  // bound, latest of the four terms, over two stages
-  logic [TIME_BITS-1:0] chain_part;
-  logic chain_part_valid;
-  logic [TIME_BITS-1:0] tile_part;
-  logic tile_part_valid;
+  // Bound, latest of the four terms in one stage. Each term and its valid
+  // bit are registers (the lateness term those of merge_tree), so the bound
+  // is current one cycle after a term moves. The window term is formed here
+  // from the newest time. Every term is taken with its valid bit of the same
+  // cycle, so the bound only ever holds a term that release 1.0 held valid,
+  // and a term whose valid bit drops (the pushed and start terms when the
+  // chain stops holding) leaves the bound at the next edge.
+  logic [TIME_BITS-1:0] window_term;
+  logic window_term_valid;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      chain_part <= '0;
-      chain_part_valid <= 1'b0;
-      tile_part <= '0;
-      tile_part_valid <= 1'b0;
+  assign window_term = newest - {8'd0, local_window};
+  assign window_term_valid = newest_valid;
+
+  // The latest is picked as a tournament, the window term against the pushed
+  // term and the lateness term against the start term, and then the two
+  // winners. All six pairwise compares run in parallel and the winners only
+  // select among them, so that the path is the window subtraction, one
+  // compare and a few selects deep. The tournament is that of 1.0, so the
+  // same term wins also when the terms lie more than half the time range
+  // apart.
+  logic window_before_pushed;
+  logic lateness_before_start;
+  logic window_before_lateness;
+  logic window_before_start;
+  logic pushed_before_lateness;
+  logic pushed_before_start;
+
+  assign window_before_pushed = before_tree(window_term, pushed_term);
+  assign window_before_lateness = before_tree(window_term, lateness_term);
+  assign window_before_start = before_tree(window_term, start_term);
+  assign lateness_before_start = before_tree(lateness_term, start_term);
+  assign pushed_before_lateness = before_tree(pushed_term, lateness_term);
+  assign pushed_before_start = before_tree(pushed_term, start_term);
+
+  logic chain_is_window;
+  logic chain_valid;
+  logic tile_is_lateness;
+  logic tile_valid;
+  logic chain_before_tile;
+  logic bound_is_chain;
+  logic term_valid;
+
+  assign chain_is_window = !pushed_term_valid | (window_term_valid & !window_before_pushed);
+  assign chain_valid = window_term_valid | pushed_term_valid;
+  assign tile_is_lateness = !start_term_valid | (lateness_term_valid & !lateness_before_start);
+  assign tile_valid = lateness_term_valid | start_term_valid;
+
+  always_comb begin
+    case ({chain_is_window, tile_is_lateness})
+      2'b11: chain_before_tile = window_before_lateness;
+      2'b10: chain_before_tile = window_before_start;
+      2'b01: chain_before_tile = pushed_before_lateness;
+      default: chain_before_tile = pushed_before_start;
+    endcase
+  end
+
+  assign bound_is_chain = !tile_valid | (chain_valid & !chain_before_tile);
+  assign term_valid = chain_valid | tile_valid;
+
+  logic [TIME_BITS-1:0] bound_next;
+
+  always_comb begin
+    if (!term_valid) begin
+      bound_next = insert_hit.time_stamp - BOUND_SEED_DISTANCE;
     end else begin
-      if (!pushed_term_valid || (window_term_valid && !time_before(window_term, pushed_term))) begin
-        chain_part <= window_term;
-      end else begin
-        chain_part <= pushed_term;
-      end
-      chain_part_valid <= window_term_valid | pushed_term_valid;
-
-      if (!start_term_valid || (lateness_term_valid && !time_before(lateness_term, start_term))) begin
-        tile_part <= lateness_term;
-      end else begin
-        tile_part <= start_term;
-      end
-      tile_part_valid <= lateness_term_valid | start_term_valid;
+      case ({bound_is_chain, bound_is_chain ? chain_is_window : tile_is_lateness})
+        2'b11: bound_next = window_term;
+        2'b10: bound_next = pushed_term;
+        2'b01: bound_next = lateness_term;
+        default: bound_next = start_term;
+      endcase
     end
   end
 
@@ -409,7 +519,7 @@ module reorder_buffer
   logic bound_load;
   logic bound_clk;
 
-  assign bound_load = chain_part_valid | tile_part_valid | good_insert;
+  assign bound_load = term_valid | good_insert;
 
   clock_gate u_bound_gate (
     .clk(clk),
@@ -421,24 +531,20 @@ module reorder_buffer
   always_ff @(posedge bound_clk or negedge reset_n) begin
     if (!reset_n) begin
       bound <= '0;
-    end else if (!chain_part_valid && !tile_part_valid) begin
-      bound <= insert_hit.time_stamp - BOUND_SEED_DISTANCE;
-    end else if (!tile_part_valid || (chain_part_valid && !time_before(chain_part, tile_part))) begin
-      bound <= chain_part;
     end else begin
-      bound <= tile_part;
+      bound <= bound_next;
     end
   end
 
-  // Release the head against the bound, or against the chain's own window
-  // term, which is current two cycles before the bound.
+  // Release the head against the bound. It holds the window term one cycle
+  // after the newest time moves, as the separate window term of 1.0 did.
   logic head_due;
 
-  assign head_due = head.time_fault | !holding | !time_before(bound, head.time_stamp) | (window_term_valid & !time_before(window_term, head.time_stamp));
+  assign head_due = head.time_fault | !holding | !before_tree(bound, head.time_stamp);
 
   assign leaf_present = push_valid | entry_valid[0];
   assign leaf_offer = push_valid | (entry_valid[0] & head_due);
-  assign leaf_hit = push_valid ? push_hit : head;
+  assign leaf_hit = to_hit(push_valid ? push_hit : head);
   assign leaf_bound = bound;
 
   // ranks stay in time order
@@ -464,6 +570,10 @@ module reorder_buffer
     slot_named_once: assert property (@(posedge clk) disable iff (!reset_n)
       $onehot(named));
   end
+
+  // every hit of the buffer comes from its chain
+  insert_from_chain: assert property (@(posedge clk) disable iff (!reset_n)
+    insert_valid |-> insert_hit.pixel[PIXEL_BITS-1:PIXEL_LOW_BITS] == CHAIN_BITS'(CHAIN));
 
   take_when_offered: assert property (@(posedge clk) disable iff (!reset_n)
     leaf_take |-> leaf_offer);

@@ -200,7 +200,9 @@ module zurna_hag
 
   // reorder buffers
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_reorder
-    reorder_buffer u_reorder (
+    reorder_buffer #(
+      .CHAIN(chain)
+    ) u_reorder (
       .clk(clk),
       .reset_n(reset_n),
       .test_mode(test_mode),
