@@ -61,8 +61,9 @@ First review
        double burst of 5 exceeds 20 cycles.
      - high
      - The input contract (B = 5) is stated, the pipeline is 15 cycles, and
-       the lane queues hold 4 hits per chain.
-     - ``test=latency``, ``test=errors`` (burst beyond the contract)
+       the lane queues hold 3 hits per chain (4 up to release 1.0).
+     - ``test=latency``, ``test=limits`` (the contract's edge),
+       ``test=errors`` (burst beyond the contract)
    * - DR-7
      - One chain's port flops, reference and queue did not fit its band of
        the input strip, and the table column was too narrow.
@@ -164,3 +165,81 @@ throughput, now counts every point that the framer takes after the hit's 20th
 cycle. The same run showed that a burst on every chain can lose hits as
 counted reorder drops within the input contract, which the interface now
 states.
+
+Review of the storage of release 1.1
+------------------------------------
+
+The storage changes of release 1.1 (*Zurna-HAG specification*, Storage of each
+unit) were reviewed against the requirements and the interface before the RTL
+was changed. The review also checked, and found sound, the lane queue depth
+of 3 for every pattern that the input contract allows, the merge node's floor
+kept in its slots, the chain bits of the pixel ID, and the lateness term's
+shorter lag as a matter of function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - In the cycle after a chain's first good hit no bound term is valid
+       yet. Without the seed the bound stays at its reset value 0, which lies
+       after every time from 2\ :sup:`39` up, so a first hit at
+       0xA0_0000_03E8 would leave at once and its follower be flagged.
+     - high
+     - The one-stage bound keeps the seed of release 1.0: a good hit while no
+       term is valid sets the bound 2\ :sup:`38` ticks before its time.
+     - ``test=ordering`` (first hits after a reset)
+   * - R3-2
+     - The window-term stage of release 1.0 already used 6.06 ns of logic in
+       the final layout. A bound formed in one stage puts two compare levels
+       behind the window subtraction, which might not fit 7.8125 ns.
+     - high
+     - The six compares run in parallel and select by AND-OR. The stage was
+       judged at global routing of the 1.1 netlist instead of being split.
+     - Layout of commit 3a05661 at global routing: reorder bound class
+       +0.668 ns at the slow corner (runs/008)
+   * - R3-3
+     - A merge node stage with one 40-bit compare took 5.25 ns of logic in
+       release 1.0, so two compare levels a stage in the newest-time tree
+       might not fit.
+     - high
+     - Kept at two levels a stage and judged at global routing.
+     - Layout of commit 3a05661 at global routing: worst setup path +0.266 ns
+       (table read), no newest-time path among the worst (runs/008)
+   * - R3-4
+     - The own counter saturation check forced a 32-bit count and mutated a
+       condition that the split counter no longer has, so it would not
+       build.
+     - medium
+     - The check preloads the upper bits, the flag and the low bits, with a
+       carry pending one below the top, and two mutants (no saturation, no
+       pending carry in the stop condition) must fail.
+     - ``make check-counter-saturation``
+   * - R3-5
+     - A clear in the cycle in which the low bits carry, or in which the
+       bank's incrementer serves the counter, could leave a carry that reads
+       9 where the interface requires 1.
+     - low
+     - A clear zeroes the low bits and the flag at once and overrides the
+       carry of its cycle. The upper bits clear in the counter's next turn,
+       before the low bits can wrap again.
+     - Assertions ``count_exact``, ``clear_before_wrap`` and ``clear_alone``
+       in every bench run, ``test=counters`` (clears as the low bits wrap)
+   * - R3-6
+     - The specification said a table access takes the lane after waiting 15
+       cycles and the interface after 16.
+     - low
+     - Both now say that it takes the lane in its 16th waiting cycle.
+     - ``test=limits`` (table accesses during bursts)
+   * - R3-7
+     - The merge description, DR-6 and the counter row still described
+       release 1.0.
+     - low
+     - *Reorder buffer and merge*, the specification and this record describe
+       release 1.1.
+     - This review

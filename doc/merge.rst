@@ -82,8 +82,10 @@ have passed since the last such hit. Time-faulted hits move neither the idle
 count nor the newest time. The idle count saturates, so a timeout that you
 raise later still compares against the true idle time.
 
-The bound is the latest of four terms. Each term is held in a register, and
-the latest is formed over two more stages. So the bound trails the terms.
+The bound is the latest of four terms. The window term is formed from the
+newest time and ``reorder_window`` as the bound is loaded, the other terms are
+held in registers, and the latest valid term is chosen in the same stage, with
+the six compares side by side.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +95,7 @@ the latest is formed over two more stages. So the bound trails the terms.
      - Cycles behind its source
    * - Window
      - Newest hit time of the chain less ``reorder_window``
-     - 1 after the insert
+     - 0 after the newest time
    * - Pushed
      - Time of the last hit without a time fault pushed out of the full
        buffer, dropped or not
@@ -107,11 +109,10 @@ the latest is formed over two more stages. So the bound trails the terms.
      - 0
    * - Bound
      - Latest of the valid terms
-     - 2 after the terms
+     - 1 after the terms
 
-A bound that trails is earlier than the true one, so it can only hold hits
-longer. To keep its own hits from waiting for the extra stages, the head also
-leaves when it is at or before the window term.
+The bound is current one cycle after a term moves. A bound that trails is
+earlier than the true one, so it can only hold hits longer.
 
 The newest time, the pushed term, the start term, the bound and the push
 register are loaded through clock gates of their own, which saves the hold
@@ -121,7 +122,7 @@ before that hit. The pushed and start terms are cleared when the chain stops
 holding.
 
 The head is offered to the tree when it is time-faulted, when the chain does
-not hold, or when it is at or before the bound or the window term.
+not hold, or when it is at or before the bound.
 
 Leaf interface
 ~~~~~~~~~~~~~~
@@ -205,9 +206,13 @@ The terms come from different places:
 - An empty node passes the earlier of its children's head terms and the
   earlier of their bound terms.
 
-The floor registers load at the same edge as the output buffer, so a hit that
-moves up a level is always counted. An empty node forms its floor from its
-children's floor registers, which trail by one cycle. Floors only move later
+The floor is kept in the output buffer's own registers. While the buffer
+holds a hit, the floor is that hit in the first entry. While it is empty, the
+time and fault fields of the first entry hold the children's earlier head
+term, and the time field of the second entry their earlier bound term, since
+neither entry's contents are read then. The floor loads at the same edge as
+the buffer, so a hit that moves up a level is always counted. An empty node
+forms its floor from its children's floors, which trail by one cycle. Floors only move later
 unless a late hit arrives, so the trailing floor is earlier than the true one
 and can only hold hits longer.
 
@@ -236,11 +241,11 @@ Lateness term
 ~~~~~~~~~~~~~
 
 The newest tile time is the latest of the chains' ``newest`` times, formed by
-a tree of the same shape with one level a cycle. It trails the chains by 4
-cycles. ``merge_tree`` subtracts ``lateness_limit`` from it once for all
-chains and registers the result as ``lateness_term``, which trails the chains
-by 5 cycles. The lateness term of a chain's bound therefore reflects another
-chain's newest hit 7 cycles after that hit's insert.
+a tree of the same shape with a register after every second level. It trails
+the chains by 2 cycles. ``merge_tree`` subtracts ``lateness_limit`` from it
+once for all chains and registers the result as ``lateness_term``, which
+trails the chains by 3 cycles. The lateness term of a chain's bound therefore
+reflects another chain's newest hit 4 cycles after that hit's insert.
 
 Depth unit
 ----------
@@ -290,6 +295,6 @@ These points are not fixed by the interface and were settled in the RTL.
   behind hits already in a merge node's buffer, and while it is a child's head
   term it holds back the other child's hits for the cycle that it needs to
   move up.
-- A chain that starts to hold has the start term in its bound two cycles after
+- A chain that starts to hold has the start term in its bound one cycle after
   the first hit. Until then the other terms, or the seed, hold the chain's
   hits.

@@ -109,12 +109,12 @@ serves the two queues in turn when both hold hits. The lane can wait up to B =
 Storage of each unit
 --------------------
 
-Flops are about 61% of the standard-cell area (31,346 flops at 63.5 um2 each
-as scan flops, against 3,273,002 um2 in all, at commit 1508706), so each unit
-keeps only the state that its function needs. Release 1.1 removes the
-following registers from the units of release 1.0. Every change leaves the
-ports, the registers of *Zurna-HAG interface* and the space points as they
-were.
+Flops are about 61% of the standard-cell area of release 1.0 (31,346 flops,
+each counted as the scan flop of 63.50 um2, in 3,273,002 um2 at commit
+1508706), so release 1.1 keeps in each unit only the state that its function
+needs, and clocks wide registers that hold their value through gates instead
+of hold multiplexers. Every change leaves the ports, the registers of
+*Zurna-HAG interface* and the space points as they were.
 
 .. list-table::
    :header-rows: 1
@@ -123,19 +123,23 @@ were.
      - Change
      - Why it holds
    * - ``reorder_buffer``
-     - The bound is formed in one stage, as the latest of the chain's newest
-       time less ``reorder_window``, the pushed term, the lateness term and
-       the start term. The window, chain and tile stages of release 1.0 are
-       removed (120 flops a chain). A head is due when its time is at or
-       before the bound.
+     - The bound is formed in one stage, as the latest of the valid terms
+       among the chain's newest time less ``reorder_window``, the pushed
+       term, the lateness term and the start term, with the six compares in
+       parallel. The window, chain and tile stages of release 1.0 and their
+       valid bits are removed (123 flops a chain). A head is due when its
+       time is at or before the bound. While no term is valid, a good hit
+       seeds the bound 2\ :sup:`38` ticks before its time, as before.
      - Each term is a time before which no later hit of the chain is
        expected, so a bound that is current sooner releases heads sooner and
        never wrongly. The bound is current one cycle after a term moves,
        which is when the window term of release 1.0 was.
    * - ``reorder_buffer``
      - Slots and the push register hold bits 7:0 of the pixel ID. The leaf
-       adds the chain number as bits 11:8 (20 flops a chain).
-     - Every hit of buffer c comes from chain c.
+       adds the chain number as bits 11:8 (20 flops a chain). The flag of a
+       first good hit is taken from ``newest_valid`` (1 flop a chain).
+     - Every hit of buffer c comes from chain c, and both flags load on the
+       first good hit.
    * - ``merge_node``
      - The floor passed to the parent is kept in the node's buffer. While the
        buffer holds a hit, the floor is the front hit in slot 0. While it is
@@ -144,26 +148,45 @@ were.
        head and bound registers are removed (81 flops a node).
      - Slot contents are read only while their slot is valid, and the floor
        is read only while the buffer is empty, so the floor that the parent
-       sees is the same in every cycle.
+       sees is the same in every cycle (``make check-merge-node-equiv``
+       proves it against the node of release 1.0).
    * - ``merge_tree``
      - The newest-time tree registers every second level, in two stages
-       instead of four (400 flops). The lateness term trails the chains'
+       instead of four (410 flops). The lateness term trails the chains'
        newest times by 3 cycles instead of 5.
      - The lateness term may trail the chains by a few cycles (*Zurna-HAG
-       interface*, Bound). Two levels of compare and select fit a cycle.
+       interface*, Bound).
    * - ``cal_lane``
-     - Each chain's queue holds 3 hits instead of 4 (114 flops a lane).
+     - Each chain's queue holds 3 hits instead of 4. A hit enters entry 0
+       and the older ones move up, behind one clock gate a chain, and the
+       count picks the oldest (124 flops a lane).
      - See Lane queue depth below.
    * - ``reg_file``
-     - Each counter keeps its low 3 bits with an incrementer of its own. A
-       carry out of them is held in a flag of the counter, and one 29-bit
-       incrementer of the chain's bank adds the pending carries into the
-       upper 29 bits, one counter a cycle. A read adds a pending carry after
-       the select stage. A counter whose upper bits are all ones stops with
-       its low bits at 7, which is 0xFFFFFFFF.
-     - The low bits of one counter wrap at most once in 8 cycles, and a
-       carry waits at most 6 cycles behind the other six counters of its
-       bank, so no carry is lost. A read returns the exact count.
+     - Each counter keeps its low 3 bits and a carry flag under its bank's
+       clock gate. The bank's one 29-bit incrementer adds the carries into
+       the upper 29 bits in fixed turns, one counter a cycle, each counter's
+       upper bits behind a clock gate of their own. A read registers the
+       upper bits, the flag and the low bits of the addressed counter in
+       groups of four chains, and adds the flag when it answers. A write
+       clears the low bits and the flag at once, and the upper bits in the
+       counter's next turn. A counter stops at 0xFFFFFFFF.
+     - A counter's low bits wrap at most once in 8 cycles, and its turn comes
+       within 7, so no carry is lost. A read returns the count of the cycle
+       in which it is performed. Requests come at least 8 core cycles apart,
+       so no read or write meets a clear that is still waiting. Assertions
+       check every count against a 32-bit count in every bench run.
+   * - ``chain_rebase``, ``output_fifo``
+     - The chain references and the four output queue entries load through
+       clock gates instead of hold multiplexers.
+     - A clock gate holds a register exactly as its multiplexer did.
+   * - ``depth_unit``
+     - The stage between the two halves of the depth multiply keeps only the
+       bits of each carried row that can be 1 (93 flops).
+     - The dropped bits are 0 by construction, which an assertion checks.
+
+Clock gates sit at each reorder entry, each lane queue, each chain reference,
+each output queue entry, each counter bank and the upper bits of each counter,
+and each register bank, 309 in all.
 
 Lane queue depth
 ~~~~~~~~~~~~~~~~
@@ -284,8 +307,7 @@ is open. Scan replaces every flop with ``sg13g2_sdfrbpq_1``. There are 32
 chains, 31 on ``clk``, balanced within 10%, and one on ``reg_clk``. No chain
 ends on a synchronizer's first stage.
 
-Clock gates sit at each reorder entry, each counter bank and each register
-bank. ``clock_gate`` is ``sg13g2_lgcp_1`` with ``test_mode`` ORed into its
+``clock_gate`` is ``sg13g2_lgcp_1`` with ``test_mode`` ORed into its
 enable.
 
 Memories
