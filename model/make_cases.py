@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zurna_model import (  # noqa: E402
-    BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, CaseError, TYPE_CONFIG,
+    LONE_LATENCY, BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, CaseError, TYPE_CONFIG,
     COUNTERS, PACKETS, CONFIG_REPLIES, ERRORS, MASKED, TIME_FAULTS, LANE_DROPS, REORDER_DROPS,
     ID, CHAIN_ENABLE, REORDER_WINDOW, LATENESS_LIMIT, IDLE_TIMEOUT,
     DRIFT_MIN, DEPTH_FACTOR, STATUS, SETTINGS,
@@ -1310,9 +1310,97 @@ def limits():
         case.drain()
         case.quiet()
 
+    compare_ladder(case, rng, pixels, base)
+
     check_within_contract(case, range(CHAINS))
     case.finish()
     return case
+
+
+# Reorder window of the compare ladder. The chain's newest times lie this far
+# after its held hits, so that the window term lands on the held hits' times.
+LADDER_WINDOW = 1 << 31
+LADDER_TIMEOUT = 20
+STEP_CYCLES = CHAINS
+
+
+def odd_multiple_after(time, bit):
+    """First time at or after the given one whose lowest set bit is bit"""
+    step = 1 << bit
+    multiple = -(-time // step)
+    if multiple % 2 == 0:
+        multiple += 1
+    return (multiple * step) & TIME_MASK
+
+
+def ladder_bits():
+    """Bits of the ladder, in an order whose boundaries rise in time from the section before"""
+    return [38, 39] + list(range(37, -1, -1))
+
+
+def compare_ladder(case, rng, pixels, previous):
+    """Hit times one tick either side of a boundary of each bit, on every chain"""
+    window = LADDER_WINDOW
+    settings(case, chain_enable=ALL_CHAINS, reorder_window=window, lateness_limit=0xFFFFFFFF,
+             idle_timeout=LADDER_TIMEOUT)
+    hold = case.hold
+    case.hold = 400
+    case.wait(40)
+    time = previous + (1 << 32)
+    for bit in ladder_bits():
+        boundary = odd_multiple_after(time, bit)
+        if bit == 39:
+            boundary = 1 << 39
+        if (boundary - time) & TIME_MASK >= 1 << 38:
+            raise CaseError(f"ladder step to bit {bit} out of range")
+        case.message(f"compares decided at bit {bit}, boundary {boundary:010x}")
+        ladder_round(case, rng, pixels, boundary, boundary + window)
+        time = boundary + 2 * window + (1 << 24)
+    case.hold = hold
+    case.flags = 0
+    case.latency = (0, 0)
+
+
+def ladder_round(case, rng, pixels, boundary, newest):
+    """Hits one tick either side of a window term, every chain alike and one cycle after the last
+
+    Each chain's window term moves from boundary - 1 to boundary when its
+    newest time moves from newest - 1 to newest. A held hit may leave no
+    earlier than its own chain's move, and must leave within a few cycles of
+    the last chain's. The lone hits after the move show a wrong bound or a
+    newest time that fell back to newest - 1 by waiting for the chain's
+    timeout, so each is followed by hits that keep the chain holding."""
+    low, high = boundary - 1, boundary
+    newest_low, newest_high = newest - 1, newest
+    prompt = (LONE_LATENCY, LONE_LATENCY + CHAINS + 8)
+    # Held hits can also wait behind the earlier lone hits of the next step.
+    released = (STEP_CYCLES + LONE_LATENCY, STEP_CYCLES + LONE_LATENCY + 2 * CHAINS + 8)
+    steps = [
+        # held until the timeout
+        (newest_low, 0, IN_ORDER, (0, 0)),
+        # at the window term
+        (low, 1, IN_ORDER, prompt),
+        # one tick after the window term, held until the newest time moves
+        (high, 2, IN_ORDER, released),
+        # newest time moves
+        (newest_high, 3, IN_ORDER, (0, 0)),
+        # one tick before the window term, after points at it, so flagged
+        (low, 2, 0, prompt),
+        # newest time must stay
+        (newest_low, 4, IN_ORDER, (0, 0)),
+        # at the window term again
+        (high, 5, IN_ORDER, prompt),
+    ]
+    for time, pixel, flags, latency in steps:
+        case.sync(ALL_CHAINS, rng.randrange(1 << 24), time - 0x1000)
+        case.flags = flags
+        case.latency = latency
+        for chain in range(CHAINS):
+            hit(case, chain, time, rng.randrange(256), pixels[chain][pixel])
+            case.wait(1)
+    case.flags = IN_ORDER
+    case.latency = (0, 0)
+    case.wait(LADDER_TIMEOUT + 40)
 
 
 # Counters read during traffic allow for an event that reaches its counter up
