@@ -27,9 +27,10 @@ endef
 #   counter whose upper bits are one below all ones with a carry pending wraps.
 # A mutant is killed when the run ends in BENCH FAIL or stops at a failed
 # assertion of the RTL.
-SATURATION_MUTANTS := no_saturation no_pending_carry
+SATURATION_MUTANTS := no_saturation no_pending_carry low_inverted
 SATURATION_SED_no_saturation := s/assign saturated = .*;/assign saturated = 1'b0;/
 SATURATION_SED_no_pending_carry := s/(upper\[0\] | carry)/upper[0]/
+SATURATION_SED_low_inverted := s/assign saturated = (&low)/assign saturated = (~\&low)/
 
 check-counter-saturation: $(SATURATION_MODELS) $(RTL_FILES) tests/$(SATURATION_TOP).sv
 	@echo "counter saturation on the RTL"
