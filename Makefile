@@ -196,7 +196,7 @@ signoff-layout: $(FINAL_DEF)
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
 # `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
 # fails, and the failed ones are listed at the end.
-OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views
+OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views merge saturation
 .PHONY: signoff-layout signoff signoff-whole own-checks $(addprefix own-,$(OWN_CHECKS))
 
 own-floorplan:
@@ -217,6 +217,10 @@ own-clocks: $(FINAL_DEF)
 	$(PYTHON) scripts/check_clocks.py $(BUILD)/final
 own-views: $(FINAL_DEF)
 	$(MAKE) handoff-check
+own-merge:
+	$(MAKE) check-merge-node-equiv
+own-saturation:
+	$(MAKE) check-counter-saturation
 
 own-checks: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; for check in $(OWN_CHECKS); do \

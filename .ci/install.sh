@@ -18,7 +18,7 @@ fi
 
 # Check the design tools of the machine, which no registry serves
 status=0
-for tool in signoff verilator openroad yosys klayout; do
+for tool in signoff verilator openroad yosys klayout sby yices-smt2; do
   if command -v "$tool" >/dev/null; then
     echo "found $tool"
   else

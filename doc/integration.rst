@@ -1,8 +1,8 @@
 Zurna-HAG integration notes
 ===========================
 
-Zurna-HAG (``zurna_hag``) is one flat hard block on IHP SG13G2, 2263.20 x
-3364.20 um, routed on Metal1 to TopMetal1 with twelve SRAM macros inside. It
+Zurna-HAG (``zurna_hag``) is one flat hard block on IHP SG13G2, 2137.92 x
+3175.20 um, routed on Metal1 to TopMetal1 with twelve SRAM macros inside. It
 takes the 16 chain inputs on its west edge and gives the space points on its
 east edge, and it runs on two asynchronous clocks, ``clk`` at 128 MHz and
 ``reg_clk`` at 25 MHz. This page tells you what you need to place it in the
@@ -11,9 +11,11 @@ the pins, and what the block leaves to the chip. The ports and registers are
 specified in *Zurna-HAG interface*, and the floorplan in *Zurna-HAG
 floorplan*.
 
-Every figure on this page comes from the final layout, which commit d8b5fa6
-first built and every later commit rebuilds unchanged (the DEF is the same
-file). Release 1.0 is that layout at commit d5220a9 (runs/007).
+Every figure on this page comes from the final layout of release 1.1, which
+commit 3a05661 first built and every later commit rebuilds unchanged (the DEF
+is the same file), and from its sign-off (runs/009). Release 1.0, a larger
+block of the same function (2263.20 x 3364.20 um), is the layout of commit
+d5220a9 (runs/007), and its views are in ``views/`` of that commit.
 
 Views
 -----
@@ -79,12 +81,12 @@ the constraint files source.
 Abstract
 ^^^^^^^^
 
-The abstract is ``CLASS BLOCK`` with ``SIZE 2263.2 BY 3364.2`` and its origin
+The abstract is ``CLASS BLOCK`` with ``SIZE 2137.92 BY 3175.2`` and its origin
 at the die's lower left corner. It holds 1,445 signal pins, each with its own
 rectangle from the final DEF (207 on Metal2, 1,170 on Metal3 and 68 on
 Metal4), and the supply pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE
 GROUND``) on 47 TopMetal1 straps. Obstructions cover the die on Metal1 to
-TopMetal1 and leave each pin open by the layer's minimum spacing, in 2,684
+TopMetal1 and leave each pin open by the layer's minimum spacing, in 2,670
 rectangles. TopMetal2 is left free.
 
 Inputs carry ``ANTENNAGATEAREA``, the summed gate area of the cell pins on the
@@ -167,7 +169,7 @@ Supplies
 The block has one supply pair, ``VDD`` at 1.2 V and ``VSS``. Its pins are the
 TopMetal1 straps of its grid: vertical straps 6.0 um wide over the whole core,
 100 um apart for each net with ``VDD`` and ``VSS`` 50 um apart, and one more
-``VDD`` strap over each FIFO column. The abstract lists them as 25 ``VDD`` and
+``VDD`` strap over each FIFO column. The abstract lists them as 24 ``VDD`` and
 22 ``VSS`` shapes. Below them the grid runs on Metal5 over the tables and on
 Metal1 rails along the rows, and the macros' ``VDD!``, ``VDDARRAY!`` and
 ``VSS!`` join ``VDD`` and ``VSS``. The block draws nothing on TopMetal2.
@@ -198,26 +200,27 @@ figures on extracted parasitics):
      - Slow corner
      - Fast corner
    * - ``clk``, latest register
-     - 2.575 ns
-     - 1.063 ns
+     - 2.890 ns
+     - 1.211 ns
    * - ``clk``, mean arrival at the registers
-     - 2.104 ns
-     - 0.885 ns
+     - 2.474 ns
+     - 1.035 ns
    * - ``clk``, SRAM clock pins, latest
-     - 2.089 ns
-     - 0.915 ns
+     - 2.330 ns
+     - 1.001 ns
    * - ``reg_clk``, latest register
-     - 0.699 ns
-     - 0.287 ns
+     - 0.834 ns
+     - 0.352 ns
    * - ``reg_clk``, mean arrival
-     - 0.652 ns
-     - 0.266 ns
+     - 0.775 ns
+     - 0.322 ns
 
 The specification limits the insertion of ``clk`` to 3.0 ns, SRAM pins
 included, so that the chain receivers and the framer can be clocked to match.
-The registers at the ports lie within 76 ps of the mean arrival at the slow
-corner. The SRAM clock pins lead the flops that capture their read data by
-0.204 to 0.346 ns at the slow corner and 0.057 to 0.157 ns at the fast one.
+The registers at the ports lie within 259 ps of the mean arrival at the slow
+corner (flow). The SRAM clock pins lead the flops that capture their read data
+by 0.365 to 0.518 ns at the slow corner and 0.131 to 0.199 ns at the fast
+one.
 
 The two clocks are asynchronous. In shift mode both run at 25 MHz (40 ns)
 from their own pins.
@@ -227,7 +230,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers. So
 they assume that the neighbour's launching and capturing registers are clocked
-at that arrival, 2.104 ns after the ``clk`` pin at the slow corner and 0.885 ns
+at that arrival, 2.474 ns after the ``clk`` pin at the slow corner and 1.035 ns
 at the fast one. The timing models hold the same budgets as arcs from the
 clock pin.
 

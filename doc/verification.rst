@@ -307,11 +307,12 @@ cycles, allowed 15 to 20 + k = 20``, 29 errors).
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw leaves six survivors, the same in every run since
-commit f4376d3. None of them is killed by the sign-off's testbench. One is
-killed by an own test, and the other five cannot change an output for any
-input that *Zurna-HAG interface* allows. The design and the draw stay as they
-are.
+On the RTL of release 1.1 (commit 3a05661, with the bench of commit 70b6470)
+the sign-off's mutant draw leaves six survivors: 26 of 30 are caught and 18
+of 20 in control logic, against bars of 26 and 14. One survivor is a real
+fault that no run reaches, two are killed by an own test, and three cannot
+change an output for any input that *Zurna-HAG interface* allows. The design
+and the draw stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -319,39 +320,36 @@ are.
    * - Mutant
      - Change
      - Answer
-   * - 4
-     - ``increment`` of counter 4 of chain 0 loses its reset
-     - Equivalent within the reset rules, see below
+   * - 1, 109
+     - ``&low`` inverted in the stop condition of counter 2 of chain 9 and
+       counter 5 of chain 7
+     - Killed by ``make check-counter-saturation``, see below
    * - 16
      - ``data_out`` of the request synchronizer loses its reset
+     - Equivalent within the reset rules, see below
+   * - 22
+     - A propagate term inverted in the compare of the window and pushed
+       terms of reorder buffer 8 (``window_before_pushed``)
+     - Open: no run reaches it, see below
+   * - 26
+     - ``increment`` of counter 4 of chain 0 loses its reset
      - Equivalent within the reset rules
-   * - 29
-     - ``pushed_term_valid`` of reorder buffer 9 loses its reset
-     - Equivalent within the reset rules
-   * - 91
-     - ``latest_valid`` of the merge tree loses its reset
-     - Equivalent within the reset rules
-   * - 96
-     - ``~request_level`` stuck at 1 in ``request_rise`` of the register
+   * - 101
+     - ``~request_level`` stuck at 0 in ``request_rise`` of the register
        bridge
      - Equivalent within the register protocol, see below
-   * - 104
-     - ``count != '1`` stuck at 1 in counter 6 of chain 9, so the counter
-       wraps instead of saturating
-     - The same change of the counter statement is killed by
-       ``make check-counter-saturation``, see below
 
-**Lost resets.** Each of the four registers is loaded at every ``clk`` edge
-from registers or inputs that are themselves held in reset (the chain events,
-the request level of the register side, the reorder buffer's push and the
-merge tree's offers). *Zurna-HAG interface*, Resets, requires both clocks to
-run during either reset and ``rst_n`` to stay low for at least 200 ns, which is
-25 ``clk`` cycles. The mutated register therefore holds its reset value from
-the second ``clk`` edge of the reset on, and what it holds before that edge
-reaches no output while the reset lasts. The proof that the sign-off tries
-starts from zeros and has no reset pulse of its own, so it cannot see this.
-A reset shorter than two ``clk`` cycles, or one with the clock stopped, would
-tell the mutant apart, and the specification excludes both.
+**Lost resets.** Each of the two registers is loaded at every ``clk`` edge
+from registers or inputs that are themselves held in reset (the chain events
+and the request level of the register side). *Zurna-HAG interface*, Resets,
+requires both clocks to run during either reset and ``rst_n`` to stay low for
+at least 200 ns, which is 25 ``clk`` cycles. The mutated register therefore
+holds its reset value from the second ``clk`` edge of the reset on, and what
+it holds before that edge reaches no output while the reset lasts. The proof
+that the sign-off tries starts from zeros and has no reset pulse of its own,
+so it cannot see this. A reset shorter than two ``clk`` cycles, or one with the
+clock stopped, would tell the mutant apart, and the specification excludes
+both.
 
 **Request edge.** Without ``~request_level`` the register side reloads
 ``write_hold``, ``address_hold`` and ``wdata_hold`` from the pins in every
@@ -360,27 +358,39 @@ is seen, instead of only at the rising edge of the level. The request level
 and the start of the core access are unchanged. *Zurna-HAG interface*,
 Register port, requires ``reg_write``, ``reg_addr`` and ``reg_wdata`` to hold
 while ``reg_req`` is high, and a reload needs the sampled request high, so
-every reload takes the values that are already held. Only a requester that breaks the
-handshake could tell the mutant apart.
+every reload takes the values that are already held. Only a requester that
+breaks the handshake could tell the mutant apart.
 
-**Counter saturation.** A counter reaches 0xFFFFFFFF only after 2\ :sup:`32`
-events, which no testbench run of the sign-off reaches, and that testbench may
-not reach inside the design. ``make check-counter-saturation`` runs an own
-testbench (``tests/counter_saturation_tb.sv``) in Verilator. It preloads
-counter 2 (errors) of chain 9 to 0xFFFFFFFA by a hierarchical force, sends 53
-packets with bad parity on chain 9, and must read 0xFFFFFFFD after 3 of them,
-0xFFFFFFFF after 13 and again after all 53, and 0 after a write. It runs once
-on the RTL, where it must pass, and once on a copy of ``rtl/reg_file.sv`` in
-which the saturation condition is replaced by 1, where it must fail. All 112
-counters share that statement. The draw placed the mutant in counter 6 (reorder
-drops), whose events take a full output stage to produce, so the test drives
-the error counter of the same chain instead.
+**Counter saturation.** A counter stops only when its value is 0xFFFFFFFF,
+after 2\ :sup:`32` events, which no testbench run of the sign-off reaches, and
+that testbench may not reach inside the design. ``make
+check-counter-saturation`` runs an own testbench
+(``tests/counter_saturation_tb.sv``) in Verilator. It preloads the upper bits,
+the carry flag and the low bits of counter 2 (errors) of chain 9 by a
+hierarchical force: at 0xFFFFFFFA, at 0xFFFFFFF5 so that the last carry comes
+from the counter itself, and with a carry pending one below the top. It then
+sends packets with bad parity on chain 9 and reads the counter through the
+register port, and must read 0xFFFFFFFD after 3 of them, 0xFFFFFFFF after 13
+and after all 53, and 0 after a write. It runs once on the RTL, where it must
+pass, and once on each of three copies of ``rtl/reg_file.sv``: without the
+stop condition, without the pending carry in it, and with its ``&low`` term
+inverted, as mutants 1 and 109 are. All 112 counters share that statement.
+On the RTL the test passes and each copy fails (``check-counter-saturation:
+PASS``, commit 106eda9).
 
-On the RTL the test passes. On the copy it reads 0x00000007 where it expects
-0xFFFFFFFF, and the target prints ``RTL: PASS, mutant without saturation:
-killed``. The target was also seen to fail on a bad input: on a tree whose
-statement no longer matches it prints ``FAIL: the mutation changed nothing``,
-and with the mutated statement in place of the RTL it prints ``RTL: FAIL``.
+**Bound term choice.** Mutant 22 inverts one propagate term of the carry tree
+that decides whether the window term lies after the pushed term, in reorder
+buffer 8. It changes the bound only while both terms are valid and differ in
+the bits below that node, and then releases a head too early or holds it
+too long. The ladder of ``test=limits`` drives every other compare of the
+reorder buffers across each of the 40 bits and catches the other faults of
+that carry tree that the draw found (mutants 91, 93 and 98), but it never
+makes a push, so the pushed term is never valid there. A phase that pushes a
+hit out of every chain's full buffer at each bit was tried, and it lost hits
+as reorder drops and missed its latency bounds on the unchanged RTL, because
+the sixteen chains released their hits together. It was not kept. The fault
+stays open, and a test that pushes on one or two chains at a time would reach
+it.
 
 Open items
 ----------
