@@ -341,19 +341,22 @@ Floorplan and clocking of the final layout
 
 The outline, regions, macro places, pins, power grid and scan chains of the
 final layout are given in *Zurna-HAG floorplan*, with the run that made each
-figure. The die is 2263.20 x 3364.20 um, frozen with the RTL at commit
-6eba49e.
+figure. The die of release 1.1 is 2137.92 x 3175.20 um, derived from the
+netlist of the RTL frozen at commit 3a05661. Release 1.0 had 2263.20 x
+3364.20 um.
 
 ``clk`` enters at the middle of the north edge and drives one tree of
 ``sg13g2_buf_2`` to ``sg13g2_buf_8`` cells, rooted in an ``sg13g2_buf_8``, with
 at most eight loads to a buffer, to every register and clock gate. The target
-lead of the SRAM pins is 0.30 ns at the slow corner. The tree builder is kept off the SRAMs.
+lead of the SRAM pins is 0.45 ns at the slow corner, so that they still lead
+by more than 0.10 ns at the fast corner, where every delay of the tree shrinks
+to about 0.42 of its slow value. The tree builder is kept off the SRAMs.
 Each SRAM clock pin is fed instead by a buffer of its own at the macro edge,
 hung on the tree net that makes the pin arrive ahead of the flops that capture
 its read data, because the read path has only about 0.5 ns to spare and the
 lead is added to it. ``reg_clk`` enters at the south edge and drives a small
 tree to its 86 registers. The figures below are the flow's, on the final
-layout of commit d8b5fa6 with extracted parasitics.
+layout of release 1.1 (commit 3a05661) with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -362,20 +365,20 @@ layout of commit d8b5fa6 with extracted parasitics.
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, latest register
-     - 2.575 ns
-     - 1.063 ns
+     - 2.890 ns
+     - 1.211 ns
    * - ``clk`` mean arrival at the registers
-     - 2.104 ns
-     - 0.885 ns
+     - 2.474 ns
+     - 1.035 ns
    * - SRAM clock pins, latest
-     - 2.089 ns
-     - 0.915 ns
+     - 2.330 ns
+     - 1.001 ns
    * - SRAM lead over the capture flops
-     - 0.204 to 0.346 ns
-     - 0.057 to 0.157 ns
+     - 0.365 to 0.518 ns
+     - 0.131 to 0.199 ns
    * - ``reg_clk`` insertion, latest register
-     - 0.699 ns
-     - 0.287 ns
+     - 0.834 ns
+     - 0.352 ns
    * - Port registers from the mean arrival, ``clk``
-     - within 76 ps
-     - within 52 ps
+     - within 259 ps
+     - within 104 ps
