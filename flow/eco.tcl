@@ -19,6 +19,12 @@ set eco_margin 5
 set macro_input_slew 0.54
 set macro_pin_buffer sg13g2_buf_4
 
+# Hold slack kept at an SRAM input at the fast corner. The routed repair stops at its own hold
+# margin, which left the FIFO inputs at 0.075 ns, so an input below this gets a delay cell in front
+# of its pin instead. Its setup has about 5 ns to spare.
+set macro_hold_margin 0.12
+set macro_hold_cell sg13g2_dlygate4sd1_1
+
 read_corners
 read_db $build_dir/route/$design.odb
 set ::clock_tree_built 1
@@ -97,7 +103,24 @@ proc slow_macro_inputs {macro_inputs limit} {
 }
 set slow_inputs [slow_macro_inputs $macro_inputs $macro_input_slew]
 puts "eco: [llength $slow_inputs] SRAM inputs over $macro_input_slew ns"
-incr before [llength $slow_inputs]
+
+# SRAM inputs short of the hold margin, at the fast corner
+proc short_macro_inputs {macro_inputs margin} {
+  set found {}
+  foreach iterm [dict values $macro_inputs] {
+    set slack [get_property [get_pins [sta_pin_name $iterm]] slack_min]
+    if {$slack ne "INF" && $slack < $margin} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set short_inputs [short_macro_inputs $macro_inputs $macro_hold_margin]
+puts "eco: [llength $short_inputs] SRAM inputs under $macro_hold_margin ns of hold slack"
+
+# A delay cell also drives its pin from close by, so it serves an input that is slow as well
+set slow_inputs [lmap iterm $slow_inputs {if {$iterm in $short_inputs} continue; set iterm}]
+incr before [expr {[llength $slow_inputs] + [llength $short_inputs]}]
 
 if {$before == 0} {
   puts "eco: nothing to repair"
@@ -109,8 +132,15 @@ if {$before == 0} {
   }
 
   global_route -start_incremental
-  set pin_master [[ord::get_db] findMaster $macro_pin_buffer]
+  set inserts {}
   foreach iterm $slow_inputs {
+    lappend inserts $iterm $macro_pin_buffer pin
+  }
+  foreach iterm $short_inputs {
+    lappend inserts $iterm $macro_hold_cell hold
+  }
+  foreach {iterm cell suffix} $inserts {
+    set pin_master [[ord::get_db] findMaster $cell]
     set macro [$iterm getInst]
     set loads [list [sta_pin_name $iterm]]
     set diode [$block findInst [diode_name macro_diode $iterm]]
@@ -119,8 +149,8 @@ if {$before == 0} {
     }
     lassign [front_of_pin $macro $iterm $pin_master] x y
     set dbu [$block getDbUnitsPerMicron]
-    set name [string map [list "\\" "" "\[" _ "\]" _ . _ / _] "[$macro getName]_[[$iterm getMTerm] getName]_pin"]
-    insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins $loads] \
+    set name [string map [list "\\" "" "\[" _ "\]" _ . _ / _] "[$macro getName]_[[$iterm getMTerm] getName]_$suffix"]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
   }
   repair_design -slew_margin $eco_margin -cap_margin $eco_margin
@@ -157,8 +187,13 @@ if {$before == 0} {
   set after [count_violations after]
   set still [llength [slow_macro_inputs $macro_inputs $macro_input_slew]]
   puts "eco: $still SRAM inputs still over $macro_input_slew ns"
+  set short [short_macro_inputs $macro_inputs $macro_hold_margin]
+  puts "eco: [llength $short] SRAM inputs still under $macro_hold_margin ns of hold slack"
   if {$after > 0} {
     error "eco: $after pins are still over a slew or capacitance limit"
+  }
+  if {[llength $short] > 0} {
+    error "eco: [llength $short] SRAM inputs are still under $macro_hold_margin ns of hold slack"
   }
 }
 
