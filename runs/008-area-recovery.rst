@@ -216,7 +216,14 @@ The first placement of release 1.0 read -2.173 ns at the same stage
 (reorder bound -1.484, merge node -1.542). Global routing left 40 edges over
 their adjusted capacity and none short of real tracks. The final layout had
 setup +0.109 ns and hold +0.075 ns in the flow's own report and 0 router
-violations. Sign-off's figures are in the record of the release run.
+violations. The worst hold paths ended at the FIFO SRAMs' inputs: the larger
+SRAM clock lead had left the routed repair less to do, and it stops at its
+own margin of 0.08 ns. The ECO stage now puts a delay cell in front of each
+SRAM input with less than 0.12 ns of hold slack at the fast corner (28
+inputs, 100 nets routed again, commit a5fd2a0). The flow then read hold
++0.109 ns at the fast corner, on a flop, with every SRAM input above
+0.12 ns, and setup unchanged at +0.109 ns. Sign-off's figures are in the
+record of the release run (runs/009).
 
 Tests
 -----
