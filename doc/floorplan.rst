@@ -351,9 +351,9 @@ judged before the clock tree.
 Final layout
 ------------
 
-The final layout was first built at commit d8b5fa6 and is rebuilt unchanged
-by every later commit (runs/006 and runs/007). Its figures are the flow's own,
-on extracted parasitics.
+The final layout of release 1.1 was first built at commit a5fd2a0 and is
+rebuilt unchanged by every later commit (runs/008 and runs/009). Its figures
+are the flow's own, on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +361,17 @@ on extracted parasitics.
    * - Figure
      - Value
    * - Instances, with fill and antenna diodes
-     - 417,487 (216,136 fill, 2,849 diodes)
+     - 369,298 (186,061 fill, 2,853 diodes)
    * - Utilization, cells and macros over the core, without fill
-     - 66.4%
+     - 67%
    * - Setup slack, functional mode, slow corner
-     - +0.202 ns
+     - +0.109 ns
    * - Hold slack, fast corner
-     - +0.072 ns
+     - +0.109 ns
    * - Router rule violations
      - 0
    * - Global-route edges over their adjusted capacity
-     - 12, none short of real tracks
+     - 40, none short of real tracks
 
 Earlier runs, through the clock tree, routing, the electrical ECO and fill, are
 recorded in ``runs/``. The picture of the routed layout is
