@@ -180,11 +180,16 @@ module cal_lane
       .gated_clk(queue_clk)
     );
 
+    // Keep the entries in a packed vector of their own, because an array
+    // that two gated clocks write is read by sign-off as a memory it cannot map.
+    lane_hit_t [QUEUE-1:0] entries;
+
     always_ff @(posedge queue_clk) begin
-      queue_entry[c][0] <= rebased[c];
-      for (int k = 1; k < QUEUE; k++) begin
-        queue_entry[c][k] <= queue_entry[c][k - 1];
-      end
+      entries <= {entries[QUEUE-2:0], rebased[c]};
+    end
+
+    for (genvar k = 0; k < QUEUE; k++) begin : g_entry
+      assign queue_entry[c][k] = entries[k];
     end
   end
 

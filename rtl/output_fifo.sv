@@ -157,9 +157,13 @@ module output_fifo (
       .gated_clk(entry_clk)
     );
 
+    logic [127:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      queue[entry] <= arrival;
+      stored <= arrival;
     end
+
+    assign queue[entry] = stored;
   end
 
   // Show the point after the one just taken, so sp_data moves on without
