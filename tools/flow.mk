@@ -7,12 +7,14 @@ SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null | head -n 1)
 LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1)
 
 # synthesis
-# Leave the thread count out of the stamp, because the netlist is the same at any count.
-COMMAND_synth = $(SYNTHESIS_VERSION): $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) $(BUILD)/lib $(BUILD)/synth
+# Synthesize on a fixed number of threads whatever THREADS says, because at high effort the netlist
+# depends on the count.
+SYNTH_THREADS := 4
+COMMAND_synth = $(SYNTHESIS_VERSION): $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) $(BUILD)/lib $(BUILD)/synth $(SYNTH_THREADS)
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sum
 	@mkdir -p $(@D)
-	$(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) $(BUILD)/lib $(@D) $(THREADS) 2>&1 | tee $(@D)/synth.log
+	$(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) $(BUILD)/lib $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/synth.log
 	@cat $(@D)/summary.txt
 
 # units alone, for their areas
