@@ -125,7 +125,7 @@ proc cut_chains {flops count} {
     lappend placed [list $inst [lindex [inst_center $inst] 0]]
   }
   set placed [lsort -integer -index 1 $placed]
-  set chains {}
+  set strips {}
   set total [llength $placed]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
@@ -134,6 +134,35 @@ proc cut_chains {flops count} {
     foreach item [lrange $placed $first $last] {
       lappend members [lindex $item 0]
     }
+    lappend strips $members
+  }
+
+  # Trade flops with the next strip where a strip holds no flop that may end a chain
+  # A strip along the west edge can hold nothing but port registers, which have no reset.
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lindex $strips $chain]
+    if {[lsearch -exact [lmap inst $members {can_end_chain $inst}] 1] >= 0} {
+      continue
+    }
+    set neighbour [expr {$chain + 1 < $count ? $chain + 1 : $chain - 1}]
+    set others [lindex $strips $neighbour]
+    set ends [lmap inst $others {can_end_chain $inst}]
+    set found [expr {$neighbour > $chain ? [lsearch -exact $ends 1] : [lsearch -exact -all $ends 1]}]
+    if {[llength $found] == 0 || [lindex $found end] < 0} {
+      error "scan: strips $chain and $neighbour hold no flop that may end a chain"
+    }
+    set found [lindex $found end]
+    set given [expr {$neighbour > $chain ? [llength $members] - 1 : 0}]
+    set taken [lindex $others $found]
+    lset others $found [lindex $members $given]
+    lset members $given $taken
+    lset strips $chain $members
+    lset strips $neighbour $others
+    puts "scan: strip $chain takes [$taken getName] from strip $neighbour to end its chain"
+  }
+
+  set chains {}
+  foreach members $strips {
     lappend chains [u_order $members]
   }
   return $chains
