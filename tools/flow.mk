@@ -7,8 +7,8 @@ SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null | head -n 1)
 LAYOUT_VERSION := $(shell $(LAYOUT) --version 2>/dev/null | head -n 1)
 
 # synthesis
-# Synthesize on a fixed number of threads whatever THREADS says, because at high effort the netlist
-# depends on the count.
+# Synthesize on a fixed number of threads whatever THREADS says, so that the netlist cannot depend on
+# the count (at high effort it did).
 SYNTH_THREADS := 4
 COMMAND_synth = $(SYNTHESIS_VERSION): $(SYNTHESIS) tools/synth.tcl $(DESIGN_JSON) $(BUILD)/lib $(BUILD)/synth $(SYNTH_THREADS)
 

@@ -102,8 +102,7 @@ puts "synth: [llength $clock_gates] clock gates kept"
 # constraints
 if {$unit eq ""} {
   read_sdc -read_dir /opt/signoff constraints/flow.sdc
-  # High effort spends the spare period on area: about 60,000 um2 less on this block.
-  synthesize -effort high -stages $out_dir/stages
+  synthesize -stages $out_dir/stages
 } else {
   synthesize -period 7.8125
 }
