@@ -376,18 +376,6 @@ module reorder_buffer
 
   assign pushed_load = push_event & !pushed_hit.time_fault;
 
-  // Copy the window setting next to its subtraction, because the setting
-  // register sits in the register file, across the die from most chains.
-  logic [31:0] local_window;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      local_window <= '0;
-    end else begin
-      local_window <= reorder_window;
-    end
-  end
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pushed_term_valid <= 1'b0;
@@ -450,7 +438,7 @@ module reorder_buffer
   logic [TIME_BITS-1:0] window_term;
   logic window_term_valid;
 
-  assign window_term = newest - {8'd0, local_window};
+  assign window_term = newest - {8'd0, reorder_window};
   assign window_term_valid = newest_valid;
 
   // The latest is picked as a tournament, the window term against the pushed

@@ -200,6 +200,18 @@ module zurna_hag
     assign insert_hit[2*lane+1] = lane_hit[lane];
   end
 
+  // Copy the window setting next to each group of four reorder buffers, because the setting
+  // register sits in the register file, across the die from most chains.
+  logic [CHAINS/4-1:0][31:0] window_copy;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      window_copy <= '0;
+    end else begin
+      window_copy <= {(CHAINS/4){settings.reorder_window}};
+    end
+  end
+
   // reorder buffers
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_reorder
     reorder_buffer #(
@@ -212,7 +224,7 @@ module zurna_hag
       .insert_hit(insert_hit[chain]),
       .chain_enable(settings.chain_enable[chain]),
       .reference_valid(reference_valid[chain]),
-      .reorder_window(settings.reorder_window),
+      .reorder_window(window_copy[chain / 4]),
       .idle_timeout(settings.idle_timeout),
       .lateness_term(lateness_term),
       .lateness_term_valid(lateness_term_valid),
