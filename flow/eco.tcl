@@ -118,7 +118,6 @@ proc short_macro_inputs {macro_inputs margin} {
 set short_inputs [short_macro_inputs $macro_inputs $macro_hold_margin]
 puts "eco: [llength $short_inputs] SRAM inputs under $macro_hold_margin ns of hold slack"
 
-# A delay cell also drives its pin from close by, so it serves an input that is slow as well
 set slow_inputs [lmap iterm $slow_inputs {if {$iterm in $short_inputs} continue; set iterm}]
 incr before [expr {[llength $slow_inputs] + [llength $short_inputs]}]
 
@@ -132,15 +131,10 @@ if {$before == 0} {
   }
 
   global_route -start_incremental
-  set inserts {}
-  foreach iterm $slow_inputs {
-    lappend inserts $iterm $macro_pin_buffer pin
-  }
-  foreach iterm $short_inputs {
-    lappend inserts $iterm $macro_hold_cell hold
-  }
-  foreach {iterm cell suffix} $inserts {
-    set pin_master [[ord::get_db] findMaster $cell]
+  # A short input gets the pin buffer too, with the delay cell in front of it, because the delay
+  # cell's own output was too slow for some pins.
+  set pin_master [[ord::get_db] findMaster $macro_pin_buffer]
+  foreach iterm [concat $slow_inputs $short_inputs] {
     set macro [$iterm getInst]
     set loads [list [sta_pin_name $iterm]]
     set diode [$block findInst [diode_name macro_diode $iterm]]
@@ -149,9 +143,21 @@ if {$before == 0} {
     }
     lassign [front_of_pin $macro $iterm $pin_master] x y
     set dbu [$block getDbUnitsPerMicron]
-    set name [string map [list "\\" "" "\[" _ "\]" _ . _ / _] "[$macro getName]_[[$iterm getMTerm] getName]_$suffix"]
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+    set name [string map [list "\\" "" "\[" _ "\]" _ . _ / _] "[$macro getName]_[[$iterm getMTerm] getName]_pin"]
+    insert_buffer -buffer_cell $macro_pin_buffer -load_pins [get_pins $loads] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    if {$iterm in $short_inputs} {
+      # The new buffer drives the pin now, under a name with a number appended
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer_input [sta_pin_name [[$driver getInst] findITerm A]]
+        }
+      }
+      set hold_name "[string range $name 0 end-4]_hold"
+      insert_buffer -buffer_cell $macro_hold_cell -load_pins [get_pins $buffer_input] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $hold_name \
+        -net_name ${hold_name}_net
+    }
   }
   repair_design -slew_margin $eco_margin -cap_margin $eco_margin
   detailed_placement
