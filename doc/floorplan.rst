@@ -8,7 +8,7 @@ region. The layout scripts in ``flow/`` derive the outline, every region and
 the macro places from the synthesized netlist, so ``make floorplan`` gives a
 new floorplan after each synthesis. The figures on this page are those of the
 runs named beside them: the outline and regions are those of release 1.1,
-derived from the netlist of commit 3a05661, which froze the RTL of the
+derived from the netlist of commit 9647159, which froze the RTL of the
 release, and the final layout keeps them. Release 1.0 had an outline of
 2263.20 x 3364.20 um (7,613,857 um2) from commit 6eba49e.
 
@@ -27,24 +27,24 @@ tall as it is wide.
    * - Quantity
      - Value
    * - Instances in the netlist
-     - 144,937
+     - 144,870
    * - Flops, each counted as a scan flop
-     - 26,149
+     - 25,765
    * - Cell area with scan flops
-     - 2,772,937 um2
+     - 2,748,747 um2
    * - Macro area (8 x 416.64 x 191.34, 4 x 685.49 x 219.77)
      - 1,240,360 um2
    * - Core area, (cells + macros) / 0.62
-     - 6.47 mm2
+     - 6.44 mm2
    * - Core, width x height
-     - 2077.44 x 3114.72 um
+     - 2071.20 x 3107.16 um
    * - Die, with a margin of 30.24 um
-     - 2137.92 x 3175.20 um (6,788,322 um2)
+     - 2131.68 x 3167.64 um (6,752,395 um2)
 
 The margin of 30.24 um is a whole number of sites (0.48 um), rows (3.78 um)
 and Metal1 to Metal5 tracks (0.48 um in x, 0.42 um in y), so the rows and
 tracks start on the cells' grid. The 20 um macro halos lie in the remaining
-38%, and the cells fill the area outside the macros and halos to 56.9%. The
+38%, and the cells fill the area outside the macros and halos to 56.8%. The
 specification holds the die to this outline from the RTL freeze on.
 
 Regions
@@ -66,23 +66,23 @@ and the register bridge are left to the placer.
      - Width (um)
    * - Input strip
      - ``chain_decoder``, ``chain_rebase``, lane queues
-     - 542,233
-     - 305.8
+     - 541,170
+     - 306.2
    * - Table column
      - Eight ``table_ram``, the rest of each ``cal_lane`` in its channel
-     - 233,096
+     - 233,561
      - 416.64 + 2 x 20 = 456.64
    * - Reorder field
      - Sixteen ``reorder_buffer``
-     - 1,098,621
-     - 735.7 (the rest, against 619.7 needed)
+     - 1,061,952
+     - 729.0 (the rest, against 601.4 needed)
    * - FIFO and merge
      - ``merge_tree``, ``depth_unit``, ``output_fifo``
-     - 441,725
+     - 440,322
      - 579.4
    * - Placed by connection
      - ``reg_file``, ``reg_bridge``, sync and trigger ports
-     - 457,262
+     - 471,742
      -
 
 The FIFO region is set by its geometry, not its area: two turned slices of
@@ -96,8 +96,8 @@ Tables
 The core height is cut into eight lane bands, lane 0 at the north, so that
 lane l lies beside chains 2l and 2l+1. Each ``table_ram`` stands unrotated at
 the top of its band with its pins on the bottom edge, which faces a channel
-that holds the lane's own logic. A lane band of 389.3 um leaves a channel of
-158.0 um between the halos. Stacked SRAMs with 40 um channels failed global
+that holds the lane's own logic. A lane band of 388.4 um leaves a channel of
+157.1 um between the halos. Stacked SRAMs with 40 um channels failed global
 routing on this kit, so you should keep this channel well above that if the
 outline shrinks.
 
@@ -119,7 +119,7 @@ Pins
 
 Every pin is placed by ``flow/pins.tcl`` from its port name. The chain pins
 use a band of 1/16 of the core height each, and each chain's 65 pins keep
-together in it. The west edge takes 7,416 pins on the Metal3 tracks
+together in it. The west edge takes 7,398 pins on the Metal3 tracks
 (0.42 um), against 1,040 chain pins, which stand about 3.0 um apart.
 
 .. list-table::
@@ -351,7 +351,7 @@ judged before the clock tree.
 Final layout
 ------------
 
-The final layout of release 1.1 was first built at commit a5fd2a0 and is
+The final layout of release 1.1 was first built at commit c8c8294 and is
 rebuilt unchanged by every later commit (runs/008 and runs/009). Its figures
 are the flow's own, on extracted parasitics.
 
@@ -361,17 +361,17 @@ are the flow's own, on extracted parasitics.
    * - Figure
      - Value
    * - Instances, with fill and antenna diodes
-     - 369,298 (186,061 fill, 2,853 diodes)
+     - 368,085 (184,169 fill, 2,849 diodes)
    * - Utilization, cells and macros over the core, without fill
      - 67%
    * - Setup slack, functional mode, slow corner
-     - +0.109 ns
+     - +0.131 ns
    * - Hold slack, fast corner
-     - +0.109 ns
+     - +0.105 ns; every SRAM input above +0.12 ns
    * - Router rule violations
      - 0
    * - Global-route edges over their adjusted capacity
-     - 40, none short of real tracks
+     - 104, none short of real tracks
 
 Earlier runs, through the clock tree, routing, the electrical ECO and fill, are
 recorded in ``runs/``. The picture of the routed layout is

@@ -1,8 +1,8 @@
 Zurna-HAG integration notes
 ===========================
 
-Zurna-HAG (``zurna_hag``) is one flat hard block on IHP SG13G2, 2137.92 x
-3175.20 um, routed on Metal1 to TopMetal1 with twelve SRAM macros inside. It
+Zurna-HAG (``zurna_hag``) is one flat hard block on IHP SG13G2, 2131.68 x
+3167.64 um, routed on Metal1 to TopMetal1 with twelve SRAM macros inside. It
 takes the 16 chain inputs on its west edge and gives the space points on its
 east edge, and it runs on two asynchronous clocks, ``clk`` at 128 MHz and
 ``reg_clk`` at 25 MHz. This page tells you what you need to place it in the
@@ -12,8 +12,9 @@ specified in *Zurna-HAG interface*, and the floorplan in *Zurna-HAG
 floorplan*.
 
 Every figure on this page comes from the final layout of release 1.1, which
-commit 3a05661 first built and every later commit rebuilds unchanged (the DEF
-is the same file), and from its sign-off (runs/009). Release 1.0, a larger
+commit c8c8294 first built and every later commit rebuilds unchanged (the DEF
+is the same file), unless they are named as release 1.0's. The whole sign-off
+of this layout is still to run (runs/009). Release 1.0, a larger
 block of the same function (2263.20 x 3364.20 um), is the layout of commit
 d5220a9 (runs/007), and its views are in ``views/`` of that commit.
 
@@ -81,7 +82,7 @@ the constraint files source.
 Abstract
 ^^^^^^^^
 
-The abstract is ``CLASS BLOCK`` with ``SIZE 2137.92 BY 3175.2`` and its origin
+The abstract is ``CLASS BLOCK`` with ``SIZE 2131.68 BY 3167.64`` and its origin
 at the die's lower left corner. It holds 1,445 signal pins, each with its own
 rectangle from the final DEF (207 on Metal2, 1,170 on Metal3 and 68 on
 Metal4), and the supply pins ``VDD`` (``USE POWER``) and ``VSS`` (``USE
@@ -180,9 +181,9 @@ kit's rule TM2.bR, since the chip draws all of it there.
 
 The specification allows a static drop of 3% on each rail, from the supply to
 the cells. The block's share, from its TopMetal1 pins to its cells with ideal
-supplies at those pins, is 0.109% on ``VDD`` (1.31 mV) and 0.052% on ``VSS``
-(0.62 mV) at 156.0 mW over the workload (release sign-off of d5220a9,
-runs/007). The rest of the
+supplies at those pins, was 0.109% on ``VDD`` (1.31 mV) and 0.052% on ``VSS``
+(0.62 mV) at 156.0 mW over the workload in release 1.0 (release sign-off of
+d5220a9, runs/007). The smaller block of release 1.1 was not yet measured. The rest of the
 3% is the chip's, from its bumps through TopMetal2 to the straps.
 
 Clocks
@@ -200,26 +201,26 @@ figures on extracted parasitics):
      - Slow corner
      - Fast corner
    * - ``clk``, latest register
-     - 2.890 ns
-     - 1.211 ns
+     - 2.750 ns
+     - 1.185 ns
    * - ``clk``, mean arrival at the registers
-     - 2.474 ns
-     - 1.035 ns
+     - 2.416 ns
+     - 1.024 ns
    * - ``clk``, SRAM clock pins, latest
-     - 2.330 ns
-     - 1.001 ns
+     - 2.146 ns
+     - 0.925 ns
    * - ``reg_clk``, latest register
-     - 0.834 ns
-     - 0.352 ns
+     - 0.851 ns
+     - 0.366 ns
    * - ``reg_clk``, mean arrival
-     - 0.775 ns
-     - 0.322 ns
+     - 0.800 ns
+     - 0.339 ns
 
 The specification limits the insertion of ``clk`` to 3.0 ns, SRAM pins
 included, so that the chain receivers and the framer can be clocked to match.
-The registers at the ports lie within 259 ps of the mean arrival at the slow
+The registers at the ports lie within 115 ps of the mean arrival at the slow
 corner (flow). The SRAM clock pins lead the flops that capture their read data
-by 0.365 to 0.518 ns at the slow corner and 0.131 to 0.199 ns at the fast
+by 0.361 to 0.516 ns at the slow corner and 0.133 to 0.204 ns at the fast
 one.
 
 The two clocks are asynchronous. In shift mode both run at 25 MHz (40 ns)
@@ -230,7 +231,7 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers. So
 they assume that the neighbour's launching and capturing registers are clocked
-at that arrival, 2.474 ns after the ``clk`` pin at the slow corner and 1.035 ns
+at that arrival, 2.416 ns after the ``clk`` pin at the slow corner and 1.024 ns
 at the fast one. The timing models hold the same budgets as arcs from the
 clock pin.
 
@@ -284,10 +285,11 @@ clock pin.
 
 Inputs are timed with an ``sg13g2_buf_2`` driving them and outputs with a load
 of 20 fF. Setup uncertainty is 0.23 ns and hold uncertainty 50 ps on both
-clocks. At the release sign-off (d5220a9) the worst setup slack is +0.284 ns
-in the functional mode and +1.209 ns (the reset bound) in the shift mode at
-the slow corner, and the worst hold slack +0.085 ns at the fast corner in both
-modes, into the SRAM data inputs.
+clocks. In the flow's reports of the final layout (commit c8c8294) the worst
+setup slack is +0.131 ns in the functional mode at the slow corner and the
+worst hold slack +0.105 ns at the fast corner, with every SRAM input above
++0.12 ns. Release 1.0 read +0.284 ns and +0.085 ns at its release sign-off
+(d5220a9), its hold into the SRAM data inputs.
 
 Resets
 ------

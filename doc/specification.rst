@@ -140,6 +140,11 @@ of hold multiplexers. Every change leaves the ports, the registers of
        first good hit is taken from ``newest_valid`` (1 flop a chain).
      - Every hit of buffer c comes from chain c, and both flags load on the
        first good hit.
+   * - ``reorder_buffer``
+     - One registered copy of ``reorder_window`` serves each group of four
+       buffers, instead of one copy a buffer (384 flops).
+     - The copies hold the same value. A copy only keeps the wire from the
+       register file out of the bound's stage.
    * - ``merge_node``
      - The floor passed to the parent is kept in the node's buffer. While the
        buffer holds a hit, the floor is the front hit in slot 0. While it is
@@ -341,8 +346,8 @@ Floorplan and clocking of the final layout
 
 The outline, regions, macro places, pins, power grid and scan chains of the
 final layout are given in *Zurna-HAG floorplan*, with the run that made each
-figure. The die of release 1.1 is 2137.92 x 3175.20 um, derived from the
-netlist of the RTL frozen at commit 3a05661. Release 1.0 had 2263.20 x
+figure. The die of release 1.1 is 2131.68 x 3167.64 um, derived from the
+netlist of the RTL frozen at commit 9647159. Release 1.0 had 2263.20 x
 3364.20 um.
 
 ``clk`` enters at the middle of the north edge and drives one tree of
@@ -356,7 +361,7 @@ hung on the tree net that makes the pin arrive ahead of the flops that capture
 its read data, because the read path has only about 0.5 ns to spare and the
 lead is added to it. ``reg_clk`` enters at the south edge and drives a small
 tree to its 86 registers. The figures below are the flow's, on the final
-layout of release 1.1 (commit 3a05661) with extracted parasitics.
+layout of release 1.1 (commit c8c8294) with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +370,20 @@ layout of release 1.1 (commit 3a05661) with extracted parasitics.
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, latest register
-     - 2.890 ns
-     - 1.211 ns
+     - 2.750 ns
+     - 1.185 ns
    * - ``clk`` mean arrival at the registers
-     - 2.474 ns
-     - 1.035 ns
+     - 2.416 ns
+     - 1.024 ns
    * - SRAM clock pins, latest
-     - 2.330 ns
-     - 1.001 ns
+     - 2.146 ns
+     - 0.925 ns
    * - SRAM lead over the capture flops
-     - 0.365 to 0.518 ns
-     - 0.131 to 0.199 ns
+     - 0.361 to 0.516 ns
+     - 0.133 to 0.204 ns
    * - ``reg_clk`` insertion, latest register
-     - 0.834 ns
-     - 0.352 ns
+     - 0.851 ns
+     - 0.366 ns
    * - Port registers from the mean arrival, ``clk``
-     - within 259 ps
-     - within 104 ps
+     - within 115 ps
+     - within 66 ps

@@ -187,6 +187,9 @@ shipped flags only the first.
 Results
 -------
 
+The results below are those of release 1.0. The checks run so far on the
+layout of the release 1.1 candidate are recorded in runs/009.
+
 On the final layout at commit d5220a9, in ``make -k -j2 signoff`` from a
 clean checkout with 4 threads beside the release sign-off (runs/007), every
 check passed:

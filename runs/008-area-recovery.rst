@@ -15,7 +15,9 @@ Per-unit area
 Each unit built alone at the core period (``make synth-units``), times its
 copies, with every flop counted as its scan flop. The last row is the whole
 block, in which synthesis works across the units. Before is commit 1508706,
-after is commit 3a05661, at which the RTL of release 1.1 was frozen.
+after is commit 9647159, at which the RTL of release 1.1 was frozen. The
+window copies of the reorder buffers moved to the top level in that commit,
+so their 128 flops count in the whole block and in no unit.
 
 .. list-table::
    :header-rows: 1
@@ -46,15 +48,15 @@ after is commit 3a05661, at which the RTL of release 1.1 was frozen.
      - 6,296
      - 5,304
      - 590,014
-     - 440,783
-     - 149,231
+     - 440,986
+     - 149,028
    * - ``reorder_buffer``
      - 16
      - 11,456
-     - 9,152
+     - 8,640
      - 1,149,372
-     - 1,011,884
-     - 137,488
+     - 986,888
+     - 162,484
    * - ``merge_tree``
      - 1
      - 3,948
@@ -93,23 +95,33 @@ after is commit 3a05661, at which the RTL of release 1.1 was frozen.
    * - Units, sum
      -
      - 31,265
-     - 26,068
+     - 25,556
      - 3,257,909
-     - 2,745,757
-     - 512,152
+     - 2,720,965
+     - 536,944
    * - ``zurna_hag``, whole
      - 1
      - 31,346
-     - 26,149
+     - 25,765
      - 3,273,002
-     - 2,773,231
-     - 499,771 (15.3%)
+     - 2,748,934
+     - 524,068 (16.0%)
 
-The floorplan counts the same netlist as 2,772,937 um2, because it counts the
-few ``sg13g2_dfrbpq_2`` as ``sg13g2_sdfrbpq_1``. The target of release 1.1 is
-at most 2,782,000 um2 (15% below release 1.0), so it is met by 9,063 um2.
-Synthesis of the whole block puts 144,925 cells (144,937 instances with the
-macros), against 162,310 in release 1.0.
+The floorplan counts the same netlists as 3,272,898 and 2,748,747 um2,
+because it counts the few ``sg13g2_dfrbpq_2`` as ``sg13g2_sdfrbpq_1``. The
+target of release 1.1 is at most 2,782,000 um2 (15% below release 1.0), so it
+is met by 33,253 um2, 16.0% below release 1.0. Synthesis of the whole block
+puts 144,858 cells (144,870 instances with the macros), against 162,310 in
+release 1.0.
+
+The RTL reached the target first at commit 3a05661, with 2,772,937 um2.
+Commit 58c2e44 then changed only how the lane and output queue entries are
+written, because sign-off read the arrays that gated clocks write as
+memories that it cannot map, and the same synthesis drew 2,784,293 um2, over
+the target, since any change of the text draws the cells anew. Synthesis at
+high effort gave 2,724,429 um2 on that RTL but missed setup by 0.117 ns after
+routing in the flow, so it was dropped again. Sharing the window copies
+(commit 9647159) then took 384 flops out at the default effort.
 
 What each change saved
 ----------------------
@@ -152,6 +164,10 @@ landed.
        removed (144 flops a chain)
      - 1f4e13d
      - 137,488
+   * - One window copy for four reorder buffers (512 flops out of the
+       units, 128 back at the top level)
+     - 9647159
+     - 24,996 in the units, 8,128 back at the top
 
 Designs tried and not taken
 ---------------------------
@@ -161,9 +177,6 @@ Designs tried and not taken
   run then lost 2 hits in its equal-time sections, where no hit may be lost
   (13 dropped where allowed and 2 lost otherwise, against 9 and 0). The
   second entry stays.
-- **Synthesis at high effort** gave 41,455 um2 less cell area on the same RTL
-  but left 0.005 ns of estimated slack instead of 0.21 ns. It was not needed
-  for the target and was not taken.
 - **Counter reads that wait for the counter's turn** would save another
   42,000 um2 in ``reg_file`` but answer a read up to 6 core cycles later.
   Not taken, because the register timing of the interface would change.

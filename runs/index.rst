@@ -131,3 +131,29 @@ Run 9, the release run, was judged against it and matched in all 21 figures.
        the kit's extra DRC rules on the same layout, 0 markers; the contention
        run, which failed the first wording of the latency bound (112 points
        over) and passes the corrected one
+   * - 10
+     - 9647159 (RTL), c8c8294 (flow)
+     - GDS
+     - 144,858
+     - +0.131
+     - 0
+     - +0.105
+     - 104
+     - 0
+     - 4,318,007
+     - Area recovery for release 1.1 (runs/008): 2,748,747 um2 of cells
+       with scan flops, 16.0% below release 1.0; SRAM inputs above 0.12 ns
+       of hold after the ECO
+   * - 11
+     - 1e7da06
+     - sign-off
+     - 144,925
+     - +0.231 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 40
+     - 0
+     -
+     - First whole sign-off of a release 1.1 layout (runs/009): 30 checks
+       passed, ``rtl`` failed on queue arrays that gated clocks write, fixed
+       in 58c2e44; the layout changed afterwards

@@ -9,15 +9,74 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 
 ![Routed layout](doc/images/layout.png)
 
-*The routed layout, first built at commit d8b5fa6 and rebuilt unchanged at d5220a9, without rails and vias (`make picture-final`).*
+*The routed layout of the release 1.1 candidate, first built at commit c8c8294, without rails and vias (`make picture-final`).*
 
-The block is **released as 1.0**: `signoff run --release` on the final layout,
-built from a clean checkout of commit d5220a9 with the locked limits beside it,
-ends in SIGNOFF PASS with nothing open, and the project's own checks pass in
-the same `make -k -j2 signoff` (runs/007). The hand-off views are in `views/`
-and described in *Zurna-HAG integration notes*.
+The block is **released as 1.0** (commit d5220a9, runs/007). Release 1.1,
+which is to take its place, has the same function, ports, registers and space
+points in 16.0% less standard-cell area and an outline 11.3% smaller. Its RTL
+is frozen at commit 9647159 and its layout is built and checked by the flow
+and the project's own checks, but its whole sign-off (`--record`, then
+`--release`) and the kit's extra DRC rules have not yet run on this layout, so
+1.1 is not yet signed off (runs/009).
 
-## Targets and results
+## Releases
+
+| Release | Commit | Die (um) | Cell area with scan flops | Synthesized cells | Setup slack | Hold slack | Power |
+|---|---|---|---|---|---|---|---|
+| 1.0, released | d5220a9 | 2263.20 x 3364.20 (7,613,857 um2) | 3,272,898 um2 | 162,310 | +0.284 ns sign-off | +0.085 ns sign-off | 156.0 mW |
+| 1.1, candidate | c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns sign-off | +0.113 ns sign-off | not measured |
+
+Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
+floorplan* does. Slack is setup at the slow corner and hold at the fast
+corner in the functional mode, from sign-off (for 1.1 its slack check alone,
+runs/009). The 1.1 target is at most 2,782,000 um2 (15%
+below 1.0), met by 33,253 um2 (runs/008).
+
+To rebuild release 1.0, check out commit d5220a9 in a clean folder beside the
+locked limits and run `make final gds THREADS=4`, then
+`make -k -j2 signoff SIGNOFF_FLAGS=--release`. Its layout, views and records
+are those of that commit. From commit 9647159 on, `make` builds release 1.1.
+
+## Release 1.1 candidate
+
+Figures of the candidate, each from the run named (records in `runs/`).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Standard-cell area | at most 2,782,000 um2 with scan flops | 2,748,747 um2 (floorplan count), 16.0% below 1.0; per-unit table in runs/008 | 9647159 |
+| Outline | about 3:2, 62% at RTL freeze; die at most 7,613,858 um2 | die 2131.68 x 3167.64 um (6,752,395 um2), core 2071.20 x 3107.16 um at 62.0% (67% after the tree, repair and diodes) | 9647159 |
+| Core clock, setup | 7.8125 ns (128 MHz) | +0.272 ns sign-off (+0.131 ns flow); sign-off slack 39 of 39, electrical 19 of 19; shift mode +1.688 ns | c8c8294 |
+| Hold, fast corner | met; SRAM inputs above 0.1 ns | +0.113 ns sign-off in both modes (+0.105 ns flow), no SRAM input among the worst; every SRAM input above 0.12 ns in the flow after the ECO stage | c8c8294 |
+| SRAM clock lead | over 0.1 ns at the fast corner | 0.361 to 0.516 ns at slow, 0.133 to 0.204 ns at fast (flow, `check_clocks.py`) | c8c8294 |
+| Clock insertion | at most 3.0 ns, SRAM pins included | 2.750 ns (`clk`), SRAM pins 2.146 ns, `reg_clk` 0.851 ns (flow) | c8c8294 |
+| Port registers near the mean arrival | within 300 ps | 115 ps (`clk`), 3 ps (`reg_clk`) at slow (flow) | c8c8294 |
+| Function | as release 1.0 | the locked bench and the `limits` and `counters` runs pass; sign-off function checks pass (bench 16 of 16, lines 100%, branches 98.5%, mutants 26 of 30 and 18 of 20) | 70b6470 bench on the frozen units |
+| Equivalence | RTL to netlist | sign-off `rtl` 6 of 6 on the synthesized netlist; own check of the final netlist equivalent in 73 s | 9647159; c8c8294 |
+| Own checks | | floorplan and scan targets, cell list (368,085 instances of 56 cells), scan shift through 32 chains, reset from unknown, clock trees, hand-off views: all pass on the final layout | c8c8294 |
+| Routing | clean | 0 router violations; 104 global-route edges over their adjusted capacity, none short of real tracks | c8c8294 |
+
+Open for release 1.1:
+
+- **Sign-off.** The whole sign-off with `--record` and then `--release`, from
+  a clean checkout beside the locked limits, has not run on this layout, and
+  neither has the antenna check of the final GDS nor the kit's extra DRC
+  rules. A whole run with `--record` on the earlier layout of commit 1e7da06
+  passed 30 checks and failed `rtl`, which read the gated lane and output
+  queue arrays as memories that it cannot map. Commit 58c2e44 fixed the RTL,
+  and the `rtl` check now passes on its own (runs/009). The sign-off's
+  figures of 1.1, its power and IR drop among them, are therefore not known
+  yet, and `runs/signoff.csv` still holds those of release 1.0.
+- **Views.** The committed views are those of the candidate layout. The
+  slow model's early clock-to-output arcs of 38 `sp_data` ports lead flat
+  timing by up to 77.8 ps, which is pessimistic for the framer's hold, and
+  `make handoff-check` allows such a lead up to 100 ps (runs/009).
+- **Mutant 22.** One surviving mutant of the reorder bound's term compare is
+  reached by no run (*Zurna-HAG verification*, Surviving mutants).
+- **Global routing.** 104 edges over their adjusted capacity, against 12 in
+  release 1.0, none short of real tracks; the router ended with no
+  violations.
+
+## Release 1.0: targets and results
 
 Figures are from the runs named in the last column (the commit that made
 them; records in `runs/`). Timing is at the slow corner (1.08 V, 125 C) unless
@@ -113,8 +172,9 @@ Open, and not judged by any check that was run:
   sign-off (74 minutes and up to about 44 GB beside the extra-rules run, at
   d5220a9) or the antenna check of the final GDS (77 minutes at d5220a9); `make signoff` runs both.
 
-The RTL is frozen at commit f4376d3. Flat timing across a hierarchy does not
-apply: the block is one level.
+The RTL of release 1.0 is frozen at commit f4376d3, that of release 1.1 at
+commit 9647159. Flat timing across a hierarchy does not apply: the block is
+one level.
 
 ## How to build and test
 
@@ -126,15 +186,17 @@ that `tools/README.rst` names with their versions and the step each runs.
 |---|---|
 | `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks (77 minutes on f1ceb52) |
 | `make cases` | Writes the testbench cases from the reference model |
-| `make bench-verilator` | Runs the ten testbench runs in Verilator |
+| `make bench-verilator` | Runs the twelve testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
+| `make unit-table` | Cells, flops and area of every unit built alone and of the whole block, flops counted as scan flops |
 | `make floorplan place` | Floorplan, scan, power grid and placement |
 | `make check-floorplan` | Holds the placed DEF to the floorplan and scan targets |
 | `make signoff-function` | `signoff run` of the function checks |
 | `make final gds` | Clock tree, antenna diodes, routing, electrical ECO, fill and GDS |
 | `make check-cells` | Lists every instance of the final layout and fails on a cell outside the approved list |
 | `make check-antenna` | Antenna ratios of the final GDS layer by layer, after its test layout (`make check-antenna-case`) |
-| `make check-counter-saturation` | Counter saturation on the RTL and on a copy without it |
+| `make check-counter-saturation` | Counter saturation on the RTL and on three copies with a broken stop condition |
+| `make check-merge-node-equiv` | Proves the merge node equal at its outputs to the node of release 1.0, and fails on a copy with the bound a cycle late |
 | `make handoff` | Hand-off views into `build/handoff`; `make views` copies the committed ones into `views/`, `make handoff-check` compares them with the layout |
 | `make picture-final` | Writes `doc/images/layout.png` from the final DEF |
 | `make -k -j2 signoff` | The whole sign-off and the project's own checks side by side, from a clean checkout; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
