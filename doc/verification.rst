@@ -310,7 +310,7 @@ cycles, allowed 15 to 20 + k = 20``, 29 errors).
 Surviving mutants
 -----------------
 
-On the RTL of release 1.1 (commit 3a05661, with the bench of commit 70b6470)
+On the frozen RTL of release 1.1 (commit 9647159, ``make signoff-function``)
 the sign-off's mutant draw leaves six survivors: 26 of 30 are caught and 18
 of 20 in control logic, against bars of 26 and 14. One survivor is a real
 fault that no run reaches, two are killed by an own test, and three cannot

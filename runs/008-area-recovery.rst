@@ -260,7 +260,12 @@ Tests
   which the runs' verdict did not read. The verdict now reads them
   (e025576), and every four-state run passes.
 
-Sign-off's function checks on commit 3a05661: bench 16 of 16, lines 100% and
-branches 98.5%, mutants 26 of 30 and 15 of 20 (bars 26 and 14). Four of the
-survivors are single-bit faults in the reorder buffer's time compares, which
-no run reached. They got a test of their own, recorded in the release run.
+Sign-off's function checks on commit 3a05661 read bench 16 of 16, lines 100%
+and branches 98.5%, and mutants 26 of 30 and 15 of 20 (bars 26 and 14). Four
+of the survivors were single-bit faults in the reorder buffer's time
+compares, which no run reached. A ladder of hits one tick either side of a
+boundary at each of the 40 bits, on every chain, was added to ``test=limits``
+(commit 89818d3) and catches three of them. On the frozen RTL (commit
+9647159) the checks read bench 16 of 16, lines 100% (717 of 717), branches
+98.5% (263 of 267), and mutants 26 of 30 and 18 of 20, and the survivors are
+answered in *Zurna-HAG verification*, Surviving mutants.

@@ -50,7 +50,7 @@ Figures of the candidate, each from the run named (records in `runs/`).
 | SRAM clock lead | over 0.1 ns at the fast corner | 0.361 to 0.516 ns at slow, 0.133 to 0.204 ns at fast (flow, `check_clocks.py`) | c8c8294 |
 | Clock insertion | at most 3.0 ns, SRAM pins included | 2.750 ns (`clk`), SRAM pins 2.146 ns, `reg_clk` 0.851 ns (flow) | c8c8294 |
 | Port registers near the mean arrival | within 300 ps | 115 ps (`clk`), 3 ps (`reg_clk`) at slow (flow) | c8c8294 |
-| Function | as release 1.0 | the locked bench and the `limits` and `counters` runs pass; sign-off function checks pass (bench 16 of 16, lines 100%, branches 98.5%, mutants 26 of 30 and 18 of 20) | 70b6470 bench on the frozen units |
+| Function | as release 1.0 | the locked bench and the `limits` and `counters` runs pass; sign-off function checks pass (bench 16 of 16, lines 100%, branches 98.5%, mutants 26 of 30 and 18 of 20) | 9647159 |
 | Equivalence | RTL to netlist | sign-off `rtl` 6 of 6 on the synthesized netlist; own check of the final netlist equivalent in 73 s | 9647159; c8c8294 |
 | Own checks | | floorplan and scan targets, cell list (368,085 instances of 56 cells), scan shift through 32 chains, reset from unknown, clock trees, hand-off views: all pass on the final layout | c8c8294 |
 | Routing | clean | 0 router violations; 104 global-route edges over their adjusted capacity, none short of real tracks | c8c8294 |
