@@ -61,7 +61,8 @@ The committed layout
 --------------------
 
 ``make final gds THREADS=12`` of commit c8c8294, flow figures on extracted
-parasitics:
+parasitics. A clean clone of commit f743c37 built the same DEF, byte for
+byte, with ``make final gds THREADS=8``.
 
 .. list-table::
    :header-rows: 1
