@@ -91,6 +91,12 @@ electrical 19 of 19. Setup is +0.272 ns in the functional mode at the slow
 corner and +1.688 ns in the shift mode, and hold +0.113 ns at the fast corner
 in both modes, on a flop. No SRAM input is among the worst hold paths.
 
+``make signoff-layout`` on the same layout, as CI runs it: size 2 of 2,
+placement 3 of 3, grid 7 of 7, antenna 1 of 1, macros 11 of 11 and slack 39
+of 39 passed. Its routing check had finished 5 of its 9 tiles after 29
+minutes and was stopped with the session, so it has not passed on this
+layout yet.
+
 Own checks on this layout, each run by itself: ``check-floorplan`` (every
 rule, 32 chains, core chains of 828 and 829 flops), ``check-cells``
 (368,085 instances of 56 cells, all approved), ``scan-shift`` (32 chains
