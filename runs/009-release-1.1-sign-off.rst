@@ -115,6 +115,38 @@ the framer's hold check, so ``scripts/compare_views.py`` now passes such an
 arc up to 100 ps and counts it (commit 0c14f80). With a bound of 50 ps the
 same views fail on these arcs.
 
+Sign-off excerpts
+-----------------
+
+Each group below is one ``signoff run --only`` with its own ``--out``. The
+RTL and function checks ran on the frozen RTL (commit 9647159), the others
+on the layout of commit c8c8294.
+
+.. code-block:: text
+
+   signoff run --only rtl
+   PASS  rtl          6 of 6 items passed, 232 s
+
+   signoff run --only lock,design,bench,coverage,mutants    (make signoff-function)
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        16 of 16 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  mutants      2 of 2 items passed, 366 s
+
+   signoff run --only slack,electrical
+   PASS  electrical   19 of 19 items passed, 419 s
+   PASS  slack        39 of 39 items passed, 422 s
+
+   signoff run --only size,placement,macros,grid,routing,antenna,slack    (make signoff-layout)
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  placement    3 of 3 items passed, 59 s
+   PASS  grid         7 of 7 items passed, 168 s
+   PASS  antenna      1 of 1 items passed, 267 s
+   PASS  macros       11 of 11 items passed, 429 s
+   PASS  slack        39 of 39 items passed, 748 s
+   (routing stopped after 5 of 9 tiles)
+
 Not run
 -------
 
