@@ -68,13 +68,16 @@ Open for release 1.1:
   yet, and `runs/signoff.csv` still holds those of release 1.0.
 - **Views.** The committed views are those of the candidate layout. The
   slow model's early clock-to-output arcs of 38 `sp_data` ports lead flat
-  timing by up to 77.8 ps, which is pessimistic for the framer's hold, and
+  timing by up to 77.8 ps (c8c8294), which is pessimistic for the framer's hold, and
   `make handoff-check` allows such a lead up to 100 ps (runs/009).
 - **Mutant 22.** One surviving mutant of the reorder bound's term compare is
-  reached by no run (*Zurna-HAG verification*, Surviving mutants).
-- **Global routing.** 104 edges over their adjusted capacity, against 12 in
-  release 1.0, none short of real tracks; the router ended with no
-  violations.
+  reached by no run (9647159) (*Zurna-HAG verification*, Surviving mutants).
+- **Global routing.** 104 edges over their adjusted capacity (c8c8294),
+  against 12 in release 1.0 (d8b5fa6), none short of real tracks; the router
+  ended with no violations.
+- **Layout checks of CI.** `make signoff-layout` on c8c8294 passed size,
+  placement, grid, antenna, macros and slack; its routing check was stopped
+  unfinished (runs/009).
 
 ## Release 1.0: targets and results
 
