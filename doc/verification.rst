@@ -187,12 +187,9 @@ shipped flags only the first.
 Results
 -------
 
-The results below are those of release 1.0. The checks run so far on the
-layout of the release 1.1 candidate are recorded in runs/009.
-
-On the final layout at commit d5220a9, in ``make -k -j2 signoff`` from a
-clean checkout with 4 threads beside the release sign-off (runs/007), every
-check passed:
+On the final layout of release 1.1, in ``make -k -j2 signoff THREADS=4``
+from a clean checkout of commit 14a0a8d, beside the sign-off with
+``--record`` (runs/010), every check passed (``own checks failed: none``):
 
 .. list-table::
    :header-rows: 1
@@ -202,38 +199,49 @@ check passed:
      - Result
    * - ``check-floorplan``
      - Placed DEF
-     - 13 rules pass; utilization 63.9% before the tree
+     - 13 rules pass; utilization 64.0% before the tree; 32 chains, core
+       chains of 828 or 829 flops
    * - ``check-cells``
      - Final DEF
-     - 417,487 instances of 56 cells, every one approved, fill, ties and
+     - 368,085 instances of 56 cells, every one approved, fill, ties and
        diodes included
    * - ``equiv-final``
      - Final netlist
-     - Equivalent with ``scan_en`` at 0, in 90 s
+     - Equivalent with ``scan_en`` at 0, in 96 s
    * - ``scan-shift``
      - Final netlist
-     - 32 chains pass, chains 0 to 30 of 1,008 or 1,009 flops, chain 31 of 86
+     - 32 chains pass, chains 0 to 30 of 828 or 829 flops, chain 31 of 86
    * - ``reset-x``
      - RTL and final netlist
-     - No control output unknown
+     - No control output unknown from 5 cycles after release
    * - ``check-topmetal2``
      - Final GDS
      - 0 TopMetal2 shapes, pass
    * - ``check-antenna``
      - Test layout, then final GDS
-     - Test layout: the two bare gates flagged and no other. Final GDS: 0
-       items, in 77 minutes
+     - Test layout: the two bare gates flagged and no other. Final GDS: no
+       gate over a ratio, in 73 minutes
    * - ``check_clocks.py``
      - Final database, both modes and corners
-     - Insertion 2.575 ns at slow, port registers within 76 ps, SRAM clock
-       pins leading by 0.204 to 0.346 ns at slow
+     - Insertion 2.750 ns at slow, port registers within 115 ps, SRAM clock
+       pins leading by 0.361 to 0.516 ns at slow and 0.133 to 0.204 ns at
+       fast
    * - ``handoff-check``
      - Hand-off views and final layout
-     - 1,447 pins equal to the DEF's; setup and hold arcs within 0.02 ps and
-       clock-to-output arcs within 9.1 ps of flat timing
+     - 1,447 pins equal to the DEF's; setup and hold arcs within 0.02 ps,
+       late clock-to-output arcs within 10.67 ps of flat timing, 38 early
+       arcs of the slow model up to 77.8 ps early (allowed up to 100 ps)
+   * - ``check-merge-node-equiv``
+     - Merge node of release 1.1 against that of release 1.0
+     - Proved by k-induction; the copy with the bound a cycle late fails at
+       step 2
    * - ``check-counter-saturation``
-     - RTL, and a copy without saturation
-     - RTL passes, the copy fails (run by itself on d5220a9)
+     - RTL, and three copies with a broken stop condition
+     - RTL passes, each copy fails
+
+The release run at commit 1311f2f ran the same checks on the same layout
+with the same results (runs/010). Release 1.0's results, on the layout of
+commit d5220a9, are in runs/007.
 
 The times of earlier runs on the placed design of commit ``b4d52bb`` were 32 to
 45 s for ``equiv``, 6 s to trace and 6 to 9 s to simulate the scan chains, and

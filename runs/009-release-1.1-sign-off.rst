@@ -2,9 +2,10 @@ Run 11: sign-off of the release 1.1 candidate
 =============================================
 
 This record follows the sign-off of release 1.1 from its first whole run to
-the layout that is now committed. Release 1.1 is not yet signed off: the whole
-run with ``--record`` and the release run with ``--release`` are still to be
-made on the layout of commit c8c8294, and so is the kit's extra DRC.
+the layout that is now committed. The whole run with ``--record`` and the
+release run with ``--release`` on the layout of commit c8c8294, and the kit's
+extra DRC rules on its GDS, followed in runs/010; the "Not run" list at the
+end of this record is as it stood before them.
 
 First whole run
 ---------------

@@ -11,9 +11,11 @@ on also the twelve macros; fill is excluded. Overflow counts global-route edges
 over their adjusted capacity, none over the real track count. DRC counts the
 router's own rule markers.
 
-``signoff.csv`` holds the sign-off's figures of run 8. The sign-off writes it
-(``make -k -j2 signoff SIGNOFF_FLAGS=--record``); it is not edited by hand.
-Run 9, the release run, was judged against it and matched in all 21 figures.
+``signoff.csv`` holds the sign-off's figures of run 12, release 1.1's record.
+The sign-off writes it (``make -k -j2 signoff SIGNOFF_FLAGS=--record``); it is
+not edited by hand. Run 13, the release run of release 1.1, was judged against
+it and matched in all 21 figures. Release 1.0's record (run 8, judged by run
+9) is the file of commit d5220a9.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,27 @@ Run 9, the release run, was judged against it and matched in all 21 figures.
      - First whole sign-off of a release 1.1 layout (runs/009): 30 checks
        passed, ``rtl`` failed on queue arrays that gated clocks write, fixed
        in 58c2e44; the layout changed afterwards
+   * - 12
+     - 14a0a8d (layout of c8c8294)
+     - sign-off
+     - 144,858
+     - +0.272 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 104
+     - 0
+     -
+     - Record run of release 1.1 (runs/010): SIGNOFF PASS, 31 checks,
+       ``runs/signoff.csv`` written; 92.5 mW, IR drop 0.101%
+   * - 13
+     - 1311f2f (layout of c8c8294)
+     - sign-off
+     - 144,858
+     - +0.272 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 104
+     - 0
+     -
+     - Release run of release 1.1 (runs/010): SIGNOFF PASS with the release
+       bars, 32 checks, record 21 of 21

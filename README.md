@@ -9,75 +9,121 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 
 ![Routed layout](doc/images/layout.png)
 
-*The routed layout of the release 1.1 candidate, first built at commit c8c8294, without rails and vias (`make picture-final`).*
+*The routed layout of release 1.1, first built at commit c8c8294, without rails and vias (`make picture-final`).*
 
-The block is **released as 1.0** (commit d5220a9, runs/007). Release 1.1,
-which is to take its place, has the same function, ports, registers and space
-points in 16.0% less standard-cell area and an outline 11.3% smaller. Its RTL
-is frozen at commit 9647159 and its layout is built and checked by the flow
-and the project's own checks, but its whole sign-off (`--record`, then
-`--release`) and the kit's extra DRC rules have not yet run on this layout, so
-1.1 is not yet signed off (runs/009).
+The block is **released as 1.1** (sign-off with the release bars at commit
+1311f2f, runs/010). Release 1.1 has the function, ports, registers and space
+points of release 1.0 in 16.0% less standard-cell area and an outline 11.3%
+smaller, and takes its place. Its RTL is frozen at commit 9647159 and its
+layout is the one that commit c8c8294 first built; every later commit rebuilds
+the same DEF. Release 1.0 (commit d5220a9, runs/007) stays buildable.
 
 ## Releases
 
 | Release | Commit | Die (um) | Cell area with scan flops | Synthesized cells | Setup slack | Hold slack | Power |
 |---|---|---|---|---|---|---|---|
-| 1.0, released | d5220a9 | 2263.20 x 3364.20 (7,613,857 um2) | 3,272,898 um2 | 162,310 | +0.284 ns sign-off | +0.085 ns sign-off | 156.0 mW |
-| 1.1, candidate | c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns sign-off | +0.113 ns sign-off | not measured |
+| 1.0 | d5220a9 | 2263.20 x 3364.20 (7,613,857 um2) | 3,272,898 um2 | 162,310 | +0.284 ns | +0.085 ns | 156.0 mW |
+| 1.1 | 1311f2f (sign-off), c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns | +0.113 ns | 92.5 mW |
 
 Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
 floorplan* does. Slack is setup at the slow corner and hold at the fast
-corner in the functional mode, from sign-off (for 1.1 its slack check alone,
-runs/009). The 1.1 target is at most 2,782,000 um2 (15%
-below 1.0), met by 33,253 um2 (runs/008).
+corner in the functional mode, and power is over the workload window at the
+typical corner, all from the release sign-off of each. The 1.1 target of at
+most 2,782,000 um2 (15% below 1.0) is met by 33,253 um2 (runs/008).
 
 To rebuild release 1.0, check out commit d5220a9 in a clean folder beside the
 locked limits and run `make final gds THREADS=4`, then
 `make -k -j2 signoff SIGNOFF_FLAGS=--release`. Its layout, views and records
 are those of that commit. From commit 9647159 on, `make` builds release 1.1.
 
-## Release 1.1 candidate
+## Release 1.1: targets and results
 
-Figures of the candidate, each from the run named (records in `runs/`).
+Figures are from the runs named in the last column (the commit that made
+them; records in `runs/`). Timing is at the slow corner (1.08 V, 125 C) unless
+named, in the functional mode, with 5% derates and 0.23 ns setup uncertainty.
+"Flow" figures come from the flow's own reports on extracted parasitics,
+"sign-off" figures from `signoff run`. The record run (commit 14a0a8d) and the
+release run (commit 1311f2f) read the same layout and gave the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Standard-cell area | at most 2,782,000 um2 with scan flops | 2,748,747 um2 (floorplan count), 16.0% below 1.0; per-unit table in runs/008 | 9647159 |
-| Outline | about 3:2, 62% at RTL freeze; die at most 7,613,858 um2 | die 2131.68 x 3167.64 um (6,752,395 um2), core 2071.20 x 3107.16 um at 62.0% (67% after the tree, repair and diodes) | 9647159 |
-| Core clock, setup | 7.8125 ns (128 MHz) | +0.272 ns sign-off (+0.131 ns flow); sign-off slack 39 of 39, electrical 19 of 19; shift mode +1.688 ns | c8c8294 |
-| Hold, fast corner | met; SRAM inputs above 0.1 ns | +0.113 ns sign-off in both modes (+0.105 ns flow), no SRAM input among the worst; every SRAM input above 0.12 ns in the flow after the ECO stage | c8c8294 |
-| SRAM clock lead | over 0.1 ns at the fast corner | 0.361 to 0.516 ns at slow, 0.133 to 0.204 ns at fast (flow, `check_clocks.py`) | c8c8294 |
-| Clock insertion | at most 3.0 ns, SRAM pins included | 2.750 ns (`clk`), SRAM pins 2.146 ns, `reg_clk` 0.851 ns (flow) | c8c8294 |
-| Port registers near the mean arrival | within 300 ps | 115 ps (`clk`), 3 ps (`reg_clk`) at slow (flow) | c8c8294 |
-| Function | as release 1.0 | the locked bench and the `limits` and `counters` runs pass; sign-off function checks pass (bench 16 of 16, lines 100%, branches 98.5%, mutants 26 of 30 and 18 of 20) | 9647159 |
-| Equivalence | RTL to netlist | sign-off `rtl` 6 of 6 on the synthesized netlist; own check of the final netlist equivalent in 73 s | 9647159; c8c8294 |
-| Own checks | | floorplan and scan targets, cell list (368,085 instances of 56 cells), scan shift through 32 chains, reset from unknown, clock trees, hand-off views: all pass on the final layout | c8c8294 |
-| Routing | clean | 0 router violations; 104 global-route edges over their adjusted capacity, none short of real tracks | c8c8294 |
+| Core clock, setup | 7.8125 ns (128 MHz) | +0.272 ns sign-off (+0.131 ns flow); slack 39 of 39 items met, every mode and corner | sign-off 1311f2f; flow c8c8294 |
+| Hold, fast corner | met; SRAM inputs and the SRAM clock lead above 0.1 ns | +0.113 ns sign-off in both modes (+0.105 ns flow), so every SRAM input is at least 0.113 ns; SRAM clock lead 0.133 to 0.204 ns at fast, 0.361 to 0.516 ns at slow (`check_clocks.py`) | sign-off 1311f2f; flow c8c8294 |
+| Register and shift clocks | 40 ns | shift mode setup +5.218 ns, reset bound +1.688 ns (both from `rst_n`), hold +0.113 ns at fast (sign-off) | 1311f2f |
+| Clock insertion delay | at most 3.0 ns, SRAM pins included | 2.750 ns (`clk`), SRAM pins 2.146 ns, `reg_clk` 0.851 ns (flow); sign-off clocks 16 of 16, clock slew 84 ps | flow c8c8294; sign-off 1311f2f |
+| Port registers near the mean arrival | within 300 ps | 110 ps (`clk`), 3 ps (`reg_clk`) at slow (sign-off port skew) | 1311f2f |
+| Throughput | 1 space point per cycle, all 16 chains | 1.0 points per cycle, 0 hits lost (sign-off goals) | 1311f2f |
+| Latency | at most 20 cycles | 20 at the worst case of the input contract (sign-off goals) | 1311f2f |
+| Latency under contention | 20 + k cycles, hits dropped only as counted reorder drops | bench `test=contention` passes: every point within 20 + k, 9 of 1,112 hits dropped, each counted | 9647159 |
+| Reorder depth | 4 to 16, planned 12 | 4, as release 1.0 (runs/001) | 9647159 |
+| Size | about 105,000 instances | 144,858 synthesized cells, 183,904 placed cells without fill | 1311f2f |
+| Outline | about 3:2, 62% at RTL freeze; die at most 7,613,858 um2 | die 2131.68 x 3167.64 um (6,752,395 um2), core 2071.20 x 3107.16 um at 62.0% (67.1% after the tree, repair and diodes); sign-off goals 4 of 4 | 9647159; 1311f2f |
+| Static IR drop | at most 3% per rail | 0.062% on `VDD` (0.75 mV), 0.101% on `VSS` (1.21 mV), fed over the TopMetal1 pins | 1311f2f |
+| Power | recorded | 92.5 mW over the workload window (internal 71.7, switching 20.7, leakage 0.04; clock network 24.0) | 1311f2f |
+| Cell list | approved cells only | 368,085 instances of 56 cells in the final DEF, fill, ties and diodes included, all approved (`make check-cells`); a planted removed cell is caught (sign-off faults) | 1311f2f |
+| Routing | clean | 0 router violations; sign-off routing 6 of 6; 104 global-route edges over their adjusted capacity, none short of real tracks | 1311f2f; flow c8c8294 |
+| Antennas | clean | sign-off antenna pass; the project's layer-by-layer check of the GDS finds 0 items | 1311f2f |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own were still running at this commit | 1311f2f; extra rules 14a0a8d |
+| Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6, every compare point proved; own check of the final netlist equivalent in 96 s | 1311f2f |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.5% branches; 26 of 30 and 18 of 20 | 1311f2f |
+| Hand-off views | GDS, abstract, netlist, timing models at both corners, pin order | all built, one corner a session; committed views equal the rebuilt ones (sign-off rebuilt 6 of 6); pins equal the DEF's, setup and hold arcs within 0.02 ps of flat timing, clock to output within 10.7 ps late; 38 early `sp_data` arcs of the slow model lead flat timing by up to 77.8 ps | 1311f2f |
 
-Open for release 1.1:
+## Release 1.1
 
-- **Sign-off.** The whole sign-off with `--record` and then `--release`, from
-  a clean checkout beside the locked limits, has not run on this layout, and
-  neither has the antenna check of the final GDS nor the kit's extra DRC
-  rules. A whole run with `--record` on the earlier layout of commit 1e7da06
-  passed 30 checks and failed `rtl`, which read the gated lane and output
-  queue arrays as memories that it cannot map. Commit 58c2e44 fixed the RTL,
-  and the `rtl` check now passes on its own (runs/009). The sign-off's
-  figures of 1.1, its power and IR drop among them, are therefore not known
-  yet, and `runs/signoff.csv` still holds those of release 1.0.
-- **Views.** The committed views are those of the candidate layout. The
-  slow model's early clock-to-output arcs of 38 `sp_data` ports lead flat
-  timing by up to 77.8 ps (c8c8294), which is pessimistic for the framer's hold, and
-  `make handoff-check` allows such a lead up to 100 ps (runs/009).
+- **Released layout:** the final layout of commit c8c8294, built again with
+  `make final gds THREADS=8` in a clean checkout of later commits, DEF byte
+  for byte the same.
+- **Record:** `make -k -j2 signoff THREADS=4 SIGNOFF_FLAGS="--record -j 8"` in
+  a clean checkout of 14a0a8d beside the locked limits: SIGNOFF PASS, 31
+  checks passed, 86 minutes; it wrote `runs/signoff.csv` (committed in
+  1311f2f).
+- **Sign-off:** `make -k -j2 signoff THREADS=4 SIGNOFF_FLAGS="--release -j 8"`
+  in the same checkout at 1311f2f: SIGNOFF PASS, 32 checks passed with lock, rebuilt, goals, faults and record judged, frozen and levels not applicable, 79 minutes (runs/010).
+- **Own checks,** in both runs: floorplan and scan targets, cell list,
+  equivalence of the final netlist with the RTL, scan shift through all 32
+  chains, no unknown control output after reset, TopMetal2 spacing, antenna
+  ratios of the GDS layer by layer, the clock trees and SRAM lead, the
+  hand-off views against the layout, the merge-node proof against release 1.0
+  and counter saturation. None failed.
+- **The kit's extra DRC rules,** in a run of their own
+  (`make signoff-extra-rules`) on the same GDS: still running at this commit (runs/010).
+- **Hand-off views** (`make handoff`): GDS, abstract, final netlist, timing
+  models at the slow and fast corners, each written in a session of its own,
+  SPEF at both corners, SDC of each mode and the pin-order file, committed in
+  `views/` and held to the layout by the sign-off's `rebuilt` check.
+
+Open, and not judged by any check that was run:
+
+- **Density.** The sign-off's DRC did not check density, and the layout has no
+  metal or active fill. The chip's fill step must cover the block.
+- **Size.** 144,858 synthesized cells against about 105,000 planned, even at
+  the smallest accepted reorder depth (runs/001). The limit of the locked
+  limits, 210,000, is met.
+- **Outline goal.** The locked die goal is still that of release 1.0,
+  7,613,858 um2; release 1.1's outline is 6,752,395 um2.
+- **SRAM internals.** DRC and LVS read the SRAM macros as the kit's black
+  boxes.
+- **Power.** Glitch power is left out, and the IR drop is static with ideal
+  supplies at the TopMetal1 pins.
+- **Contention.** When every chain bursts at the limit of the input contract
+  at once, hits wait longer than 20 cycles and some are lost as counted
+  reorder drops, as in release 1.0 (*Zurna-HAG interface*, Input contract and
+  Latency and throughput).
 - **Mutant 22.** One surviving mutant of the reorder bound's term compare is
-  reached by no run (9647159) (*Zurna-HAG verification*, Surviving mutants).
+  reached by no run (*Zurna-HAG verification*, Surviving mutants). Two others
+  are killed by an own test and three are argued equivalent there.
+- **Views.** The slow model's early clock-to-output arcs of 38 `sp_data`
+  ports lead flat timing by up to 77.8 ps, which is pessimistic for the
+  framer's hold; `make handoff-check` allows such a lead up to 100 ps and
+  counts it (runs/009). The cause was not found.
 - **Global routing.** 104 edges over their adjusted capacity (c8c8294),
-  against 12 in release 1.0 (d8b5fa6), none short of real tracks; the router
-  ended with no violations.
-- **Layout checks of CI.** `make signoff-layout` on c8c8294 passed size,
-  placement, grid, antenna, macros and slack; its routing check was stopped
-  unfinished (runs/009).
+  against 12 in release 1.0, none short of real tracks; the router ended with
+  no violations.
+- **CI time.** CI builds the layout at full size, the hand-off views and the
+  early and layout sign-off checks (77 minutes on 14a0a8d). It does not run
+  the whole sign-off (86 minutes at 14a0a8d) or the antenna check of the final
+  GDS (73 minutes); `make signoff` runs both.
 
 ## Release 1.0: targets and results
 
@@ -187,7 +233,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks (77 minutes on f1ceb52) |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks (77 minutes on 14a0a8d) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the twelve testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
