@@ -326,9 +326,23 @@ the expected failures of the copies that the two checks must catch.
 Extra DRC rules
 ---------------
 
-``make signoff-extra-rules`` on the GDS of this layout started beside the
-record run and was still running when this record was first written; its
-result is added here when it ends.
+``make signoff-extra-rules`` ran the kit's DRC with its extra rules on the
+GDS of the same clean checkout (commit 14a0a8d), in a run of its own beside
+the record and release runs, with 4 threads. It passed: 862 rules, 0 markers.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11787 s
+   drc      deck | ran 862 KLayout rules; markers in .../signoff/extra_rules/run/drc
+   drc      note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   drc      note: density was not checked
+   SIGNOFF PARTIAL zurna_hag (not signed off): 1 passed; not run: lock, design, ... record
+
+It took 197 minutes. The whole runs beside it took the machine's memory to
+its limit, so its rule decks were paused by hand (a stop signal) whenever
+less than 3.5 GB was free and resumed above 9 GB, for about 48 minutes in
+all, and a swap file of 24 GB was added to the machine. Neither is part of
+the project. Run alone, the extra rules need about 16 GB.
 
 Not run
 -------

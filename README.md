@@ -64,7 +64,7 @@ release run (commit 1311f2f) read the same layout and gave the same figures.
 | Cell list | approved cells only | 368,085 instances of 56 cells in the final DEF, fill, ties and diodes included, all approved (`make check-cells`); a planted removed cell is caught (sign-off faults) | 1311f2f |
 | Routing | clean | 0 router violations; sign-off routing 6 of 6; 104 global-route edges over their adjusted capacity, none short of real tracks | 1311f2f; flow c8c8294 |
 | Antennas | clean | sign-off antenna pass; the project's layer-by-layer check of the GDS finds 0 items | 1311f2f |
-| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own were still running at this commit | 1311f2f; extra rules 14a0a8d |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | 1311f2f; extra rules 14a0a8d |
 | Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6, every compare point proved; own check of the final netlist equivalent in 96 s | 1311f2f |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.5% branches; 26 of 30 and 18 of 20 | 1311f2f |
 | Hand-off views | GDS, abstract, netlist, timing models at both corners, pin order | all built, one corner a session; committed views equal the rebuilt ones (sign-off rebuilt 6 of 6); pins equal the DEF's, setup and hold arcs within 0.02 ps of flat timing, clock to output within 10.7 ps late; 38 early `sp_data` arcs of the slow model lead flat timing by up to 77.8 ps | 1311f2f |
@@ -87,7 +87,9 @@ release run (commit 1311f2f) read the same layout and gave the same figures.
   hand-off views against the layout, the merge-node proof against release 1.0
   and counter saturation. None failed.
 - **The kit's extra DRC rules,** in a run of their own
-  (`make signoff-extra-rules`) on the same GDS: still running at this commit (runs/010).
+  (`make signoff-extra-rules`) on the same GDS: 862 rules, 0 markers,
+  SRAMs as black boxes, density not run (runs/010). No other run read the
+  extra rules.
 - **Hand-off views** (`make handoff`): GDS, abstract, final netlist, timing
   models at the slow and fast corners, each written in a session of its own,
   SPEF at both corners, SDC of each mode and the pin-order file, committed in
