@@ -342,7 +342,7 @@ It took 197 minutes. The whole runs beside it took the machine's memory to
 its limit, so its rule decks were paused by hand (a stop signal) whenever
 less than 3.5 GB was free and resumed above 9 GB, for about 48 minutes in
 all, and a swap file of 24 GB was added to the machine. Neither is part of
-the project. Run alone, the extra rules need about 16 GB.
+the project. Its four rule decks that ran at once held about 16 GB together.
 
 Not run
 -------
