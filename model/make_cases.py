@@ -1310,7 +1310,8 @@ def limits():
         case.drain()
         case.quiet()
 
-    compare_ladder(case, rng, pixels, base)
+    time = compare_ladder(case, rng, pixels, base)
+    push_ladder(case, rng, pixels, time)
 
     check_within_contract(case, range(CHAINS))
     case.finish()
@@ -1359,6 +1360,7 @@ def compare_ladder(case, rng, pixels, previous):
     case.hold = hold
     case.flags = 0
     case.latency = (0, 0)
+    return time
 
 
 def ladder_round(case, rng, pixels, boundary, newest):
@@ -1401,6 +1403,114 @@ def ladder_round(case, rng, pixels, boundary, newest):
     case.flags = IN_ORDER
     case.latency = (0, 0)
     case.wait(LADDER_TIMEOUT + 40)
+
+
+# Push ladder. The window term trails the newest time by two ticks. A chain
+# stops holding PUSH_TIMEOUT cycles after its last hit, which is how long a
+# head stays when the bound takes the wrong term, and each pair of chains
+# pushes only after the pair before it has stopped holding.
+PUSH_WINDOW = 2
+PUSH_TIMEOUT = 18
+PUSH_GAP = 6
+PUSH_SLACK = 10
+PUSH_PERIOD = PUSH_TIMEOUT + 5
+
+# The partner chain is five on, so the two never share a lane, and a chain
+# takes its two sides at different boundaries where a bit has only two.
+PUSH_PARTNER = 5
+
+# Every chain's newest time stays within PUSH_REACH of each hit, well inside
+# the half of the time range in which the block orders times.
+PUSH_REACH = 1 << 38
+LEAD_DISTANCE = 1 << 20
+
+
+def next_crossing(time, bit):
+    """First time at or after the given one at which the bit flips and every lower bit clears"""
+    if bit == 39:
+        return (-(-time >> 39) << 39) & TIME_MASK
+    return odd_multiple_after(time, bit)
+
+
+def push_ladder(case, rng, pixels, time):
+    """Window and pushed terms one tick either side of a boundary of each bit, two chains at a time
+
+    At each bit every chain takes the window side once and the pushed side
+    once, each pair of chains at a boundary of its own."""
+    settings(case, reorder_window=PUSH_WINDOW, idle_timeout=PUSH_TIMEOUT)
+    case.flags = IN_ORDER
+    latest = time
+    for bit in range(39, -1, -1):
+        boundary = next_crossing(latest + 16, bit)
+        case.message(f"pushed terms decided at bit {bit}, from boundary {boundary:010x}")
+        for turn in range(CHAINS):
+            lead_up_to(case, rng, pixels, latest, boundary)
+            push_round(case, rng, pixels, boundary, turn, (turn + PUSH_PARTNER) % CHAINS)
+            latest = boundary + PUSH_WINDOW
+            boundary = next_crossing(latest + 16, bit)
+    case.flags = 0
+    case.latency = (0, 0)
+
+
+def lead_up_to(case, rng, pixels, latest, boundary):
+    """Hits on every chain between the latest time used and the boundary, when a newest time lags too far"""
+    lag = max((boundary - newest) & TIME_MASK for newest in case.newest if newest is not None)
+    if lag <= PUSH_REACH:
+        return
+    span = ((boundary - latest) & TIME_MASK) - LEAD_DISTANCE
+    if span < LEAD_DISTANCE:
+        raise CaseError(f"no room for lead hits before boundary {boundary:010x}")
+    count = -(-span // PUSH_REACH)
+    case.latency = (0, 0)
+    for part in range(1, count + 1):
+        # Draw each time, because the ladder passes the same boundaries on every turn of the time range.
+        time = (latest + span * part // count - rng.randrange(LEAD_DISTANCE)) & TIME_MASK
+        case.sync(ALL_CHAINS, rng.randrange(1 << 24), time - 0x1000)
+
+        # even chains, then odd chains, one hit a lane
+        for side in (0, 1):
+            for chain in range(side, CHAINS, 2):
+                hit(case, chain, time, rng.randrange(256), free_pixel(case, rng, chain, time, pixels[chain]))
+            case.wait(1)
+        case.wait(PUSH_TIMEOUT + 20)
+
+
+def push_round(case, rng, pixels, boundary, window_chain, pushed_chain):
+    """Fill two buffers, then push one hit out of each
+
+    The first chain ends with its window term at the boundary and its pushed
+    term one tick before it, the second with the window term one tick before
+    and the pushed term at the boundary. Either way the bound is the
+    boundary, and the three hits that each buffer keeps there must leave
+    promptly after the push and no earlier. A bound that takes the other term
+    keeps them until the chain stops holding."""
+    low, high = boundary - 1, boundary
+    case.sync((1 << window_chain) | (1 << pushed_chain), rng.randrange(1 << 24), boundary - 0x1000)
+    fills = [
+        [(window_chain, low), (pushed_chain, high)],
+        [(window_chain, high), (pushed_chain, high)],
+        [(window_chain, high), (pushed_chain, high)],
+        [(window_chain, high), (pushed_chain, high + 1)],
+    ]
+    pushes = [(window_chain, high + PUSH_WINDOW), (pushed_chain, high)]
+    push_cycles = {window_chain: len(fills) - 1 + PUSH_GAP, pushed_chain: len(fills) + PUSH_GAP}
+
+    # fill both buffers
+    for cycle, hits in enumerate(fills):
+        for chain, time in hits:
+            wait = push_cycles[chain] - cycle + LONE_LATENCY
+            case.latency = (wait, wait + PUSH_SLACK) if time <= high else (0, 0)
+            hit(case, chain, time, rng.randrange(256), free_pixel(case, rng, chain, time, pixels[chain]))
+        case.wait(1)
+    case.wait(PUSH_GAP - 1)
+
+    # push the head out of each
+    for chain, time in pushes:
+        case.latency = (LONE_LATENCY, LONE_LATENCY + PUSH_SLACK) if time <= high else (0, 0)
+        hit(case, chain, time, rng.randrange(256), free_pixel(case, rng, chain, time, pixels[chain]))
+        case.wait(1)
+    case.latency = (0, 0)
+    case.wait(PUSH_PERIOD - len(fills) - PUSH_GAP - 1)
 
 
 # Counters read during traffic allow for an event that reaches its counter up
