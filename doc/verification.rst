@@ -323,7 +323,8 @@ the sign-off's mutant draw leaves six survivors: 26 of 30 are caught and 18
 of 20 in control logic, against bars of 26 and 14. One survivor is a real
 fault that no run reaches, two are killed by an own test, and three cannot
 change an output for any input that *Zurna-HAG interface* allows. The design
-and the draw stay as they are.
+and the draw stay as they are. Since commit da1cd74 the real fault is killed
+by ``test=limits``, and the draw catches 27 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +342,8 @@ and the draw stay as they are.
    * - 22
      - A propagate term inverted in the compare of the window and pushed
        terms of reorder buffer 8 (``window_before_pushed``)
-     - Open: no run reaches it, see below
+     - Killed by the push ladder of ``test=limits`` since commit da1cd74, see
+       below
    * - 26
      - ``increment`` of counter 4 of chain 0 loses its reset
      - Equivalent within the reset rules
@@ -389,19 +391,110 @@ inverted, as mutants 1 and 109 are. All 112 counters share that statement.
 On the RTL the test passes and each copy fails (``check-counter-saturation:
 PASS``, commit 106eda9).
 
-**Bound term choice.** Mutant 22 inverts one propagate term of the carry tree
-that decides whether the window term lies after the pushed term, in reorder
-buffer 8. It changes the bound only while both terms are valid and differ in
-the bits below that node, and then releases a head too early or holds it
-too long. The ladder of ``test=limits`` drives every other compare of the
-reorder buffers across each of the 40 bits and catches the other faults of
-that carry tree that the draw found (mutants 91, 93 and 98), but it never
-makes a push, so the pushed term is never valid there. A phase that pushes a
-hit out of every chain's full buffer at each bit was tried, and it lost hits
-as reorder drops and missed its latency bounds on the unchanged RTL, because
-the sixteen chains released their hits together. It was not kept. The fault
-stays open, and a test that pushes on one or two chains at a time would reach
-it.
+**Bound term choice.** Mutant 22 inverts the propagate terms of the carry
+tree that decides whether the window term lies before the pushed term, in
+reorder buffer 8. It changes the bound only while both terms are valid. A
+wrong choice always takes the earlier term, so a head between the two is
+held until the chain stops holding. A bit-level model of the carry tree shows
+that the mutant takes the pushed term when the window term is one tick later
+at every bit below 39, and the window term when the pushed term is one tick
+later at bit 39. The compare ladder of ``test=limits`` drives every other
+compare of the reorder buffers across each of the 40 bits and catches the
+other faults of that carry tree that the draw found (mutants 91, 93 and 98),
+but it makes no push, so the pushed term is never valid there. An earlier
+phase that pushed on all sixteen chains at each bit lost hits and missed its
+latency bounds on the RTL, because the chains released together, and it was
+not kept.
+
+The push ladder follows the compare ladder in ``test=limits`` and pushes on
+two chains at a time. It runs with ``reorder_window`` at 2 and
+``idle_timeout`` at 18. For each bit from 39 down to 0 it takes sixteen pairs
+of chains c and c + 5 (modulo 16), each pair at a boundary B of its own, where
+B has the bit set and every lower bit clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Fills its buffer with
+     - Then pushes with
+     - Window term
+     - Pushed term
+   * - c
+     - B - 1, then three hits at B
+     - B + 2, which pushes out B - 1
+     - B
+     - B - 1
+   * - c + 5
+     - Three hits at B, then B + 1
+     - B, which pushes out the first hit at B
+     - B - 1
+     - B
+
+The bound of both chains is then B. The three hits that each buffer keeps at
+B must leave 15 to 25 cycles after the packet that pushed, and no sooner. A
+bound that takes the other term keeps them until the chain stops holding, 18
+cycles after its last hit, which is past that window. Every chain takes both
+sides at every bit. Where the boundaries of a bit lie far apart, every chain
+first takes a hit between the last pair and the next, so that the newest
+times of all chains stay within 2\ :sup:`38` ticks of each hit. The phase
+adds 640 pairs, 1,280 pushes and 7,824 points to the case.
+
+On the RTL of commit da1cd74 every run of ``make bench-verilator`` passes,
+and so does the four-state run of ``test=limits`` (``bench-fourstate``).
+``test=limits`` takes 4.2 s instead of 2.8 s when it runs alone. A copy of the
+reorder buffer in which only the instance with ``CHAIN`` 8 computes
+``window_before_pushed`` with a second carry tree, in which ``pp[k] =
+~(pp[2*k+1] & pp[2*k]);``, fails ``test=limits`` with 276 errors. The first
+come at bit 39, where chain 8 takes the pushed side:
+
+.. code-block:: text
+
+   ERROR at edge 16645: point 5001 took 39 cycles, allowed 24 to 34
+   ERROR at edge 16646: point 5003 took 39 cycles, allowed 23 to 33
+   ERROR at edge 16647: point 5007 took 32 cycles, allowed 15 to 25
+   BENCH FAIL: 276 errors in limits
+
+The function checks of the sign-off (``signoff run --only
+lock,design,bench,coverage,mutants``) were then run at commit da1cd74:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 185 s
+           note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 260 s
+   PASS  mutants      2 of 2 items passed, 751 s
+
+The draw catches mutant 22 in ``test=limits``, 27 of 30 in all (90 %, bar
+85 %) and 18 of 20 in control logic (90 %, bar 70 %). Survivors 1, 16, 26, 101
+and 109 remain.
+
+The lock check was not applicable in this checkout, which has no locked
+limits beside it. The same checks were then run once more with the generator
+and the ``limits`` case of commit 52a99d1 put back, for comparison. That run
+left survivor 22 in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the phase
+     - With the phase
+   * - ``bench``
+     - 206 s, runs 42 s in all, ``test=limits`` 2.3 s
+     - 185 s, runs 57 s in all, ``test=limits`` 4.7 s
+   * - ``coverage``
+     - 239 s
+     - 260 s
+   * - ``mutants``
+     - 757 s, 26 of 30 caught
+     - 751 s, 27 of 30 caught
+
+Every other run also took longer in the run with the phase, by up to 2.7 s
+each, so most of the rise in the total came from the load of the shared
+machine, not from the phase. Both runs took longer than the release run (108,
+188 and 366 s).
 
 Open items
 ----------
