@@ -320,11 +320,11 @@ Surviving mutants
 
 On the frozen RTL of release 1.1 (commit 9647159, ``make signoff-function``)
 the sign-off's mutant draw leaves six survivors: 26 of 30 are caught and 18
-of 20 in control logic, against bars of 26 and 14. One survivor is a real
-fault that no run reaches, two are killed by an own test, and three cannot
+of 20 in control logic, against bars of 26 and 14. One survivor was a real
+fault that no run reached, two are killed by an own test, and three cannot
 change an output for any input that *Zurna-HAG interface* allows. The design
-and the draw stay as they are. Since commit da1cd74 the real fault is killed
-by ``test=limits``, and the draw catches 27 of 30.
+and the draw stay as they are. Since commit 7b6c986 a new phase of
+``test=limits`` kills the real fault, and the draw catches 27 of 30.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ by ``test=limits``, and the draw catches 27 of 30.
    * - 22
      - A propagate term inverted in the compare of the window and pushed
        terms of reorder buffer 8 (``window_before_pushed``)
-     - Killed by the push ladder of ``test=limits`` since commit da1cd74, see
+     - Killed by the push ladder of ``test=limits`` since commit 7b6c986, see
        below
    * - 26
      - ``increment`` of counter 4 of chain 0 loses its reset
@@ -440,7 +440,7 @@ first takes a hit between the last pair and the next, so that the newest
 times of all chains stay within 2\ :sup:`38` ticks of each hit. The phase
 adds 640 pairs, 1,280 pushes and 7,824 points to the case.
 
-On the RTL of commit da1cd74 every run of ``make bench-verilator`` passes,
+At commit 7b6c986 every run of ``make bench-verilator`` passes on the RTL,
 and so does the four-state run of ``test=limits`` (``bench-fourstate``).
 ``test=limits`` takes 4.2 s instead of 2.8 s when it runs alone. A copy of the
 reorder buffer in which only the instance with ``CHAIN`` 8 computes
@@ -456,24 +456,27 @@ come at bit 39, where chain 8 takes the pushed side:
    BENCH FAIL: 276 errors in limits
 
 The function checks of the sign-off (``signoff run --only
-lock,design,bench,coverage,mutants``) were then run at commit da1cd74:
+lock,design,bench,coverage,mutants -j 8``, beside the locked limits) were
+then run at commit 7b6c986:
 
 .. code-block:: text
 
+   PASS  lock         3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 3 s
-   PASS  bench        16 of 16 items passed, 185 s
-           note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
-   PASS  coverage     3 of 3 items passed, 260 s
-   PASS  mutants      2 of 2 items passed, 751 s
+   PASS  bench        16 of 16 items passed, 96 s
+           note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  mutants      2 of 2 items passed, 455 s
 
-The draw catches mutant 22 in ``test=limits``, 27 of 30 in all (90 %, bar
-85 %) and 18 of 20 in control logic (90 %, bar 70 %). Survivors 1, 16, 26, 101
-and 109 remain.
+Lines stay at 100% and branches at 98.5%. The draw catches mutant 22 in
+``test=limits``, 27 of 30 in all (90%, bar 85%) and 18 of 20 in control logic
+(90%, bar 70%). Survivors 1, 16, 26, 101 and 109 remain, as above. The whole
+sign-off of release 1.1 ran before this phase (commit 1311f2f, 26 of 30), and
+its gate-level runs have not run the phase.
 
-The lock check was not applicable in this checkout, which has no locked
-limits beside it. The same checks were then run once more with the generator
-and the ``limits`` case of commit 52a99d1 put back, for comparison. That run
-left survivor 22 in place:
+With four threads on a loaded machine, the same checks were also run with
+the generator and the ``limits`` case of the commit before, for comparison.
+That run left survivor 22 in place:
 
 .. list-table::
    :header-rows: 1
@@ -484,17 +487,12 @@ left survivor 22 in place:
    * - ``bench``
      - 206 s, runs 42 s in all, ``test=limits`` 2.3 s
      - 185 s, runs 57 s in all, ``test=limits`` 4.7 s
-   * - ``coverage``
-     - 239 s
-     - 260 s
    * - ``mutants``
      - 757 s, 26 of 30 caught
      - 751 s, 27 of 30 caught
 
 Every other run also took longer in the run with the phase, by up to 2.7 s
-each, so most of the rise in the total came from the load of the shared
-machine, not from the phase. Both runs took longer than the release run (108,
-188 and 366 s).
+each, so most of the rise in the total came from the load of the machine.
 
 Open items
 ----------

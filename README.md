@@ -66,7 +66,7 @@ release run (commit 1311f2f) read the same layout and gave the same figures.
 | Antennas | clean | sign-off antenna pass; the project's layer-by-layer check of the GDS finds 0 items | 1311f2f |
 | DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | 1311f2f; extra rules 14a0a8d |
 | Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6, every compare point proved; own check of the final netlist equivalent in 96 s | 1311f2f |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.5% branches; 26 of 30 and 18 of 20 | 1311f2f |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.5% branches; 26 of 30 and 18 of 20 at the release sign-off; 27 of 30 once the push ladder of `test=limits` kills mutant 22 (sign-off function checks) | 1311f2f; 7b6c986 |
 | Hand-off views | GDS, abstract, netlist, timing models at both corners, pin order | all built, one corner a session; committed views equal the rebuilt ones (sign-off rebuilt 6 of 6); pins equal the DEF's, setup and hold arcs within 0.02 ps of flat timing, clock to output within 10.7 ps late; 38 early `sp_data` arcs of the slow model lead flat timing by up to 77.8 ps | 1311f2f |
 
 ## Release 1.1
@@ -112,9 +112,12 @@ Open, and not judged by any check that was run:
   at once, hits wait longer than 20 cycles and some are lost as counted
   reorder drops, as in release 1.0 (*Zurna-HAG interface*, Input contract and
   Latency and throughput).
-- **Mutant 22.** One surviving mutant of the reorder bound's term compare is
-  reached by no run (*Zurna-HAG verification*, Surviving mutants). Two others
-  are killed by an own test and three are argued equivalent there.
+- **Mutants.** Of the five survivors of the sign-off's draw, two are killed
+  by an own test and three are argued equivalent within the reset rules and
+  the register protocol (*Zurna-HAG verification*, Surviving mutants). The
+  sixth of the release run, mutant 22, is killed by the push ladder of
+  `test=limits` since 7b6c986, which the gate-level runs of the release
+  sign-off did not include.
 - **Views.** The slow model's early clock-to-output arcs of 38 `sp_data`
   ports lead flat timing by up to 77.8 ps, which is pessimistic for the
   framer's hold; `make handoff-check` allows such a lead up to 100 ps and
