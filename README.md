@@ -116,8 +116,8 @@ Open, and not judged by any check that was run:
   by an own test and three are argued equivalent within the reset rules and
   the register protocol (*Zurna-HAG verification*, Surviving mutants). The
   sixth of the release run, mutant 22, is killed by the push ladder of
-  `test=limits` since 7b6c986, which the gate-level runs of the release
-  sign-off did not include.
+  `test=limits` since 7b6c986. The release sign-off ran before that phase;
+  the gate-level runs pass with it on the release layout (562b193).
 - **Views.** The slow model's early clock-to-output arcs of 38 `sp_data`
   ports lead flat timing by up to 77.8 ps, which is pessimistic for the
   framer's hold; `make handoff-check` allows such a lead up to 100 ps and
