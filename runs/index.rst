@@ -17,6 +17,9 @@ not edited by hand. Run 13, the release run of release 1.1, was judged against
 it and matched in all 21 figures. Release 1.0's record (run 8, judged by run
 9) is the file of commit d5220a9.
 
+Run 14 changed no layout and has no row: it added a test for the
+reorder bound's pushed term, which killed mutant 22 (runs/011).
+
 .. list-table::
    :header-rows: 1
 

@@ -95,13 +95,18 @@ release run (commit 1311f2f) read the same layout and gave the same figures.
   SPEF at both corners, SDC of each mode and the pin-order file, committed in
   `views/` and held to the layout by the sign-off's `rebuilt` check.
 
+Closed for release 1.1: the area target (9647159), the new outline, every
+target of the table above, the whole sign-off with the release bars and the
+own checks in the same run (1311f2f), the kit's extra DRC rules (14a0a8d), the
+hand-off views, and the documents at 1.1.
+
 Open, and not judged by any check that was run:
 
 - **Density.** The sign-off's DRC did not check density, and the layout has no
   metal or active fill. The chip's fill step must cover the block.
-- **Size.** 144,858 synthesized cells against about 105,000 planned, even at
-  the smallest accepted reorder depth (runs/001). The limit of the locked
-  limits, 210,000, is met.
+- **Size.** 144,858 synthesized cells (release sign-off, 1311f2f) against
+  about 105,000 planned, even at the smallest accepted reorder depth
+  (runs/001). The limit of the locked limits, 210,000, is met.
 - **Outline goal.** The locked die goal is still that of release 1.0,
   7,613,858 um2; release 1.1's outline is 6,752,395 um2.
 - **SRAM internals.** DRC and LVS read the SRAM macros as the kit's black
@@ -110,25 +115,28 @@ Open, and not judged by any check that was run:
   supplies at the TopMetal1 pins.
 - **Contention.** When every chain bursts at the limit of the input contract
   at once, hits wait longer than 20 cycles and some are lost as counted
-  reorder drops, as in release 1.0 (*Zurna-HAG interface*, Input contract and
-  Latency and throughput).
+  reorder drops: 9 of 1,112 hits of `test=contention` (9647159), as in
+  release 1.0 (*Zurna-HAG interface*, Input contract and Latency and
+  throughput).
 - **Mutants.** Of the five survivors of the sign-off's draw, two are killed
   by an own test and three are argued equivalent within the reset rules and
   the register protocol (*Zurna-HAG verification*, Surviving mutants). The
   sixth of the release run, mutant 22, is killed by the push ladder of
-  `test=limits` since 7b6c986. The release sign-off ran before that phase;
-  the gate-level runs pass with it on the release layout (562b193).
+  `test=limits` since 7b6c986 (27 of 30, runs/011). The release sign-off ran
+  before that phase; the gate-level runs pass with it on the release layout
+  (562b193).
 - **Views.** The slow model's early clock-to-output arcs of 38 `sp_data`
   ports lead flat timing by up to 77.8 ps, which is pessimistic for the
   framer's hold; `make handoff-check` allows such a lead up to 100 ps and
-  counts it (runs/009). The cause was not found.
+  counts it (first seen at c8c8294, runs/009; the same in the record run of
+  14a0a8d, runs/010). The cause was not found.
 - **Global routing.** 104 edges over their adjusted capacity (c8c8294),
   against 12 in release 1.0, none short of real tracks; the router ended with
   no violations.
 - **CI time.** CI builds the layout at full size, the hand-off views and the
   early and layout sign-off checks (77 minutes on 14a0a8d). It does not run
   the whole sign-off (86 minutes at 14a0a8d) or the antenna check of the final
-  GDS (73 minutes); `make signoff` runs both.
+  GDS (73 minutes at 14a0a8d); `make signoff` runs both.
 
 ## Release 1.0: targets and results
 
