@@ -51,7 +51,7 @@ gate-level runs on the release netlists at 562b193:
      - 100%, 98.5%
      - 100%, 98.5%
    * - Bench runs, time in all
-     - 58 s
+     - 56 s
      - 48 s (the machine's load varies by more than the phase adds)
 
 Not run with the phase: the whole sign-off. The release run's record stands
