@@ -97,7 +97,7 @@ max = 0
 figure = "bench_latency_cycles"
 max = 20
 
-# outline frozen with the RTL: 2263.20 x 3364.20 um, 62% utilization of the core
+# outline of release 1.1, frozen with its RTL: 2131.68 x 3167.64 um, 62% utilization of the core
 [[goal]]
 figure = "die_area_um2"
-max = 7613858
+max = 6752395
