@@ -502,6 +502,12 @@ Register map
      - 0
      - Bits 9:0 points held in the output stage (FIFO and output
        registers, at most 516), bits 31:16 chains holding the merge
+   * - 0x0028
+     - ``output_peak``
+     - RW, bits 9:0
+     - 0
+     - Largest points-held count since the core's reset or the last write
+       (release 1.2 and later; release 1.1 reads 0x0028 as unmapped)
    * - 0x0100 + 32 × c + 4 × k
      - counter k of chain c (c = 0 to 15, k = 0 to 6)
      - RW
@@ -538,6 +544,21 @@ Counters of each chain, 32 bits, saturating at 0xFFFFFFFF:
 Addresses 0x0100 + 32 × c + 28 (k = 7) are unmapped. For example, counter 6 of
 chain 9 is at 0x0100 + 0x0120 + 0x0018 = 0x0238.
 
+Peak of the output stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of ``status`` gives the points held at the moment of the read, and a
+read takes about 6 ``reg_clk`` cycles, so a short peak between reads is not
+seen there. ``output_peak`` keeps it. In every core cycle the register takes
+the larger of its own value and that cycle's count (``status`` bits 9:0), so a
+count that lasts a single cycle is kept. It can reach 516, with the FIFO and
+the output registers full and ``sp_ready`` low.
+
+A write of any value loads the count of the cycle in which the core performs
+the write, and the register rises from there with the count. A read returns
+the largest count up to the cycle before the core performs the read. Bits
+31:10 read as 0.
+
 Where requests meet
 -------------------
 
@@ -566,6 +587,11 @@ still waiting are dropped and counted. Nothing is stalled at the inputs.
 drift limits or ``depth_factor`` takes effect within 4 core cycles of the
 write. Hits in flight at that time may be handled with the old or the new
 value.
+
+**Write of output_peak as the count rises.** The write loads the count of its
+own cycle. A new peak in that same cycle is that same count, so the register
+holds it either way. In the next cycle it takes the larger of that value and
+the new count, so a count that goes on rising is followed.
 
 **Register request as either reset asserts.** See Resets.
 
@@ -606,6 +632,11 @@ A register request in progress when ``rst_n`` asserts either completes with
 the result of the access made before the reset, or is performed again after
 the reset. Which one is free. A write is then performed once or twice, and a
 read returns the value before or after the reset.
+
+``rst_n`` clears ``output_peak`` to 0 together with the FIFO, so the first read
+after the core's reset ends returns the largest count since then.
+``reg_rst_n`` alone leaves ``output_peak`` as it is, and the register goes on
+following the count, because it lies in the core domain.
 
 A register request in progress when ``reg_rst_n`` asserts is abandoned:
 ``reg_ack`` goes low, and the access may or may not have been performed in the
