@@ -293,3 +293,30 @@ check-antenna-case: $(ANTENNA_CASE)
 check-antenna: $(FINAL_GDS) check-antenna-case
 	$(KLAYOUT_PYTHON) scripts/check_antenna.py $(FINAL_GDS) --kit-deck $(ANTENNA_DECK) --top $(DESIGN) \
 	  --work $(BUILD)/checks/antenna --threads $(ANTENNA_THREADS)
+
+# release 1.2: output_peak, an ECO on the routed database of release 1.1
+# The sources of 1.1 stay as they are, so that make still rebuilds its layout. The ECO's RTL and test
+# changes are patches in eco/, which make applies to a copy of the sources under $(PEAK_SRC).
+PEAK := $(BUILD)/peak
+PEAK_SRC := $(PEAK)/src
+PEAK_PATCHES ?= eco/output_peak_rtl.patch eco/output_peak_tests.patch
+PEAK_DESIGN_JSON := $(PEAK_SRC)/design.json
+COPIED_SOURCES := $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/cases/*)
+COMMAND_peak_src = cp --parents, patch -p1 $(PEAK_PATCHES), scripts/eco_design.py --cases-run registers
+INPUTS_peak_src = design.json $(COPIED_SOURCES) $(PEAK_PATCHES) scripts/eco_design.py
+
+.PHONY: peak-src peak-bench
+
+peak-src: $(PEAK_DESIGN_JSON)
+
+# Copy the sources and patch the copy
+$(PEAK_DESIGN_JSON): $(BUILD)/stamps/peak_src.sum
+	rm -rf $(PEAK_SRC)
+	mkdir -p $(PEAK_SRC)
+	cp --parents $(COPIED_SOURCES) $(PEAK_SRC)
+	for patch in $(PEAK_PATCHES); do patch -d $(PEAK_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py design.json $(PEAK_SRC) --cases-run registers --out $@
+
+# the bench's runs on the patched copy, in Verilator
+peak-bench: $(PEAK_DESIGN_JSON)
+	$(MAKE) bench-verilator BUILD=$(PEAK) DESIGN_JSON=$(PEAK_DESIGN_JSON) BENCH_CASES=$(CURDIR)/$(PEAK_SRC)/tests/cases
