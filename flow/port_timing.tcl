@@ -15,6 +15,11 @@ read_spef $handoff_dir/${design}_$corner.spef
 read_sdc $view_sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Time the ports without clock reconvergence pessimism removal
+# The port budgets refer to a register inside the block, so with the removal a port's worst path is
+# the one with the least credit, not the earliest or latest arrival that the model holds.
+set ::sta_crpr_enabled 0
+
 # Report the worst late and early path of each port edge
 # The checks come with the capture clock path and the output paths with the load, so that the
 # comparison can take the arcs apart without the port budgets.
