@@ -14,8 +14,6 @@ TOLERANCE_PS = 1.0
 # The model lumps each output's wire into its load, which put its delays up to 0.2% off flat timing
 # on the final layout, so delays are held to 0.5% of the arc.
 DELAY_TOLERANCE = 0.005
-# Largest margin by which an early clock-to-output arc of the model may lead flat timing
-EARLY_PESSIMISM_PS = 100.0
 ARC_NAMES = {
     "setup_rising": "setup",
     "hold_rising": "hold",
@@ -244,7 +242,6 @@ def compare_timing(corner, model_path, report_path, derates, tolerance):
     failures = []
     worst = {}
     counts = {}
-    pessimistic = {}
     for key, (value, load) in sorted(flat.items()):
         port, clock, kind, edge = key
         if key not in model:
@@ -263,11 +260,6 @@ def compare_timing(corner, model_path, report_path, derates, tolerance):
         if name not in worst or abs(difference) > abs(worst[name][0]):
             worst[name] = (difference, f"{port} {edge}", value, predicted)
         allowed = max(tolerance, DELAY_TOLERANCE * abs(value) * 1000.0) if kind.startswith("rising_edge") else tolerance
-        # An early output arc that the model puts earlier than flat timing is pessimistic for the
-        # hold check of the receiver, so it passes up to a bound and is counted, never hidden.
-        if kind == "rising_edge min" and -EARLY_PESSIMISM_PS <= difference < -allowed:
-            pessimistic[name] = pessimistic.get(name, 0) + 1
-            continue
         if abs(difference) > allowed:
             failures.append(f"{corner}: {port} {name} {edge} against {clock}: model {predicted:.5f} ns, "
                             f"flat {value:.5f} ns, {difference:+.2f} ps")
@@ -286,9 +278,6 @@ def compare_timing(corner, model_path, report_path, derates, tolerance):
                 f"({where}: model {predicted:.4f}, flat {value:.4f} ns)")
         else:
             failures.append(f"{corner}: no {name} arcs compared")
-    for name, count in pessimistic.items():
-        say(f"{corner}: {name}: {count} arcs earlier in the model than in flat timing by more than the "
-            f"tolerance and at most {EARLY_PESSIMISM_PS:.0f} ps (pessimistic for hold)")
     return failures
 
 
