@@ -131,12 +131,12 @@ Agreement with the layout
 the abstract must equal the DEF's by name, direction, layer and rectangle, and
 the obstructions must equal the die less the pin clearances. Each arc of a
 timing model is compared with flat timing of the same port on the routed
-design, at the same corner, with the same SPEF and constraints. Setup and hold
-must agree within 1 ps, clock to output within 0.5% of the arc, except that
-an early clock-to-output arc may lie up to 100 ps below flat timing, which is
-pessimistic for the hold of the receiving register; such arcs are counted. On
-the final layout of release 1.1 (run of commit 14a0a8d, the record run of
-runs/010) all 1,447 pins and 1,488 shapes matched, and the largest
+design, at the same corner, with the same SPEF and constraints. Flat timing is
+taken without clock reconvergence pessimism removal, because a model arc
+starts at the ``clk`` pin and can take no credit from the register that the
+port budgets refer to. Setup and hold must agree within 1 ps, and clock to
+output within 0.5% of the arc. On the final layout of release 1.1 (run of
+commit 6b65c1d) all 1,447 pins and 1,488 shapes matched, and the largest
 differences, model less flat, were:
 
 .. list-table::
@@ -160,17 +160,80 @@ differences, model less flat, were:
      - +3.33 ps
    * - Clock to output, early
      - 324
-     - -77.79 ps (``sp_data[107]``, 3.235 ns); 38 arcs beyond the 0.5%
+     - -3.77 ps (``sp_data[20]``, 3.555 ns)
      - -1.64 ps
 
-The model lumps each output's wire into its load, which puts the late
-clock-to-output arcs up to 0.2% off flat timing. Why 38 early arcs of the
-slow model come up to 78 ps before flat timing was not found; the fast
-model, which bounds the framer's hold, agrees within 1.64 ps. Each model is
-written in a session that loads its corner alone. The 66 ports under
+The model lumps each output's wire into its load, which puts the
+clock-to-output arcs up to 0.2% off flat timing. The 66 ports under
 exceptions are not compared. In release 1.0 (commit 6c46455, runs/007) the
 largest differences were 0.02 ps for setup and hold and 9.10 ps for clock to
 output.
+
+Before commit aa8b1b7 the comparison took each port's path of worst slack with
+the pessimism removed, and 38 early clock-to-output arcs of the slow model came
+up to 77.79 ps before flat timing, the worst at ``sp_data[107]`` (run of
+commit 14a0a8d). The models were right. The ``sp_data`` budgets refer to
+``u_output.g_queue[0].stored[50]``, and the removal credits a path with the
+part of the clock tree that its launching register shares with that register.
+The earliest path to ``sp_data[107]`` starts at
+``u_output.g_queue[0].stored[107]``, behind the same clock gate, and gains
+0.213 ns of credit. The path from ``u_output.g_queue[2].stored[107]`` arrives
+75 ps later, but its clock leaves the reference's branch after
+``clkbuf_5_2_0_clk`` and gains only 0.136 ns, so its hold slack is 3 ps smaller
+and flat timing reported it. Turning the removal off changed the flat path of
+58 early arcs of the slow model and of no other arc at either corner. The table
+compares the rising early arc of ``sp_data[107]`` at the slow corner term by
+term (commit 6b65c1d).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Model
+     - Flat
+     - Flat before aa8b1b7
+   * - Launching register
+     - The earliest of all
+     - ``g_queue[0].stored[107]``
+     - ``g_queue[2].stored[107]``
+   * - Clock source latency and slew at ``clk``
+     - 0, ideal edge
+     - 0, ideal edge
+     - 0, ideal edge
+   * - Clock arrival at the register, derated
+     - Inside the arc
+     - 2.059 ns
+     - 2.072 ns
+   * - Derate
+     - None in the table, 0.95 applied by the timer
+     - 0.95 on every cell and net
+     - 0.95 on every cell and net
+   * - Output load
+     - 43.9 fF pin and 20 fF ``set_load``
+     - 63.9 fF
+     - 63.9 fF
+   * - Slew at the port
+     - 0.217 ns
+     - 0.216 ns
+     - 0.216 ns
+   * - Clock reconvergence credit
+     - None
+     - None
+     - 0.136 ns
+   * - Arc without derate
+     - 3.405 ns
+     - 3.408 ns
+     - 3.487 ns
+   * - Arc with the early derate
+     - 3.235 ns
+     - 3.238 ns
+     - 3.313 ns
+
+With the removal turned off the path from ``u_output.g_queue[0].stored[107]``
+is reported, and the arc agrees within 3.0 ps. The model gives flat timing of
+this arc exactly at 43.9 fF and 360 fF of total load (3.360 and 4.068 ns
+without derate), so the remaining 3.0 ps are its linear interpolation between
+those two loads.
 
 Supplies
 --------
@@ -381,9 +444,6 @@ Open and unchecked
   random simulation; for release 1.1 it proved every compare point
   (1311f2f). The project's own equivalence proof of the final netlist is
   complete.
-- The slow timing model's early clock-to-output arcs of 38 ``sp_data`` ports
-  lead flat timing by up to 77.8 ps, which is pessimistic for the framer's
-  hold. The cause was not found.
 - Power leaves out glitches, and the IR drop is static.
 - Under a burst on every chain at once, the latency bound counts every point
   that leaves ahead of a hit, and hits can be lost as counted reorder drops
