@@ -34,7 +34,7 @@ $(PEAK_FINAL_DEF): $(BUILD)/stamps/peak_final.sum
 # Equivalence with the patched RTL, with its own reference and the hints of its own synthesis
 PEAK_EQUIV_DIR = $(abspath $(PEAK))/equiv
 PEAK_EQUIV_REFERENCE = $(PEAK_EQUIV_DIR)/reference/$(DESIGN).v
-PEAK_RTL_FILES = $(addprefix $(PEAK_SRC)/,$(RTL_FILES))
+PEAK_RTL_FILES = $(addprefix $(PEAK_SRC)/,$(MAIN_RTL_FILES))
 
 $(PEAK_EQUIV_REFERENCE): $(PEAK_DESIGN_JSON) $(BUILD)/lib/approved_slow.lib
 	@mkdir -p $(@D)
