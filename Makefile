@@ -301,7 +301,9 @@ PEAK := $(BUILD)/peak
 PEAK_SRC := $(PEAK)/src
 PEAK_PATCHES ?= eco/output_peak_rtl.patch eco/output_peak_tests.patch
 PEAK_DESIGN_JSON := $(PEAK_SRC)/design.json
-COPIED_SOURCES := $(RTL_FILES) $(wildcard model/*.py) $(wildcard tests/cases/*)
+# The copy takes the sources that design.json names, also in a sub-make that reads the copy's own.
+MAIN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+COPIED_SOURCES := $(MAIN_RTL_FILES) $(wildcard model/*.py) $(wildcard tests/cases/*)
 COMMAND_peak_src = cp --parents, patch -p1 $(PEAK_PATCHES), scripts/eco_design.py --cases-run registers
 INPUTS_peak_src = design.json $(COPIED_SOURCES) $(PEAK_PATCHES) scripts/eco_design.py
 
@@ -319,7 +321,7 @@ $(PEAK_DESIGN_JSON): $(BUILD)/stamps/peak_src.sum
 
 # Synthesize the patched copy
 PEAK_NETLIST := $(PEAK)/synth/$(DESIGN).v
-INPUTS_peak_synth = $(PEAK_DESIGN_JSON) $(addprefix $(PEAK_SRC)/,$(RTL_FILES)) $(wildcard constraints/*.sdc) \
+INPUTS_peak_synth = $(PEAK_DESIGN_JSON) $(addprefix $(PEAK_SRC)/,$(MAIN_RTL_FILES)) $(wildcard constraints/*.sdc) \
   /opt/signoff/sdc.tcl tools/synth.tcl $(BUILD)/lib/approved_slow.lib $(BUILD)/lib/approved.lef \
   $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(MACRO_VIEWS)
 

@@ -235,6 +235,70 @@ first stage (``first_stage`` of ``sync_cell`` and ``reset_sync``) or on a port
 register. ``scan_en``, ``test_mode`` and every reset net that reaches many
 flops get a buffer tree of groups of at most 8 loads, built by location.
 
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a later fix can be made in the metal
+layers alone. Release 1.1 has none. The ECO stage of release 1.2
+(``flow/peak.tcl``) places them after the new logic, with every cell of
+release 1.1 locked. Each set holds the cells that the usual late fixes need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a set
+     - Use
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Gating, a missing term, and any logic from the two together
+   * - ``sg13g2_xor2_1``
+     - 1
+     - An inverted polarity or a compare bit
+   * - ``sg13g2_inv_2``
+     - 2
+     - Polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - A long net split, or a hold delay
+   * - ``sg13g2_mux2_1``
+     - 1
+     - A select between an old and a new source
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - A missing pipeline or state bit
+   * - ``sg13g2_tielo``
+     - 3
+     - Ties the set's 21 inputs low, at most 8 on each
+
+A set stands at each point of a square grid of 150 um over the core. A point
+that falls on a macro or its halo moves to the nearest side of it, so that the
+logic in the channels between macros keeps a set near it. The layout of
+release 1.2 holds 294 sets, 2,940 spare cells and 882 tie cells (3,822 cells),
+which is 1% of the instances.
+
+A fix wired to a spare must stay short, because the spare is a weak cell. The
+wire to a spare and back adds about 0.2 fF a micron on Metal2 and Metal3, and
+at the slow corner a ``sg13g2_nand2_1`` is 4.3 ps slower for each femtofarad
+of load (its Liberty table between 23 and 65 fF). Every register must
+therefore have a spare set within 250 um (x plus y). Each leg of the detour
+then adds at most 50 fF and 0.22 ns, so a fix through a spare costs its path
+under 0.45 ns, about 6% of the clock period. The grid puts every point within
+150 um of a grid point, and the sets that move off the macros and are then
+legalized into full rows lie farther. On the ECO layout every scan register
+lies within 230.6 um of a spare flop (commit 16d01f9, ``peak:`` line of the
+ECO stage's log).
+
+Every input of a spare is tied low, and every output is left open. A spare
+flop therefore sits in reset with its clock pin held low, so it loads no clock
+tree and its output is 0. It is a plain ``sg13g2_dfrbpq_1`` on no scan chain,
+because a spare scan flop would be a flop that the chains do not reach. A fix
+that uses it connects ``CLK`` to a leaf of the tree near it, ``RESET_B`` to
+its neighbours' reset net and ``D`` to the new logic, as the ECO does for the
+``output_peak`` registers. Spares and their tie cells are marked dont_touch in
+the database, so that timing repair leaves them as they are. The cell-list
+check counts them with the other cells.
+
 Placement
 ---------
 
