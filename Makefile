@@ -20,11 +20,12 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 all: place
 
 # Rewrite a stage's stamp only when the checksums of its inputs or its command change, so that a stage
-# runs again for new content and never for a new date alone.
+# runs again for new content and never for a new date alone. Each make process writes its own scratch
+# file, because sub-makes of the sign-off targets check the same stamps side by side.
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@{ echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $@.$$$$.new
+	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$*: inputs changed"; fi
 
 FORCE:
 
