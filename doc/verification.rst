@@ -496,6 +496,82 @@ That run left survivor 22 in place:
 Every other run also took longer in the run with the phase, by up to 2.7 s
 each, so most of the rise in the total came from the load of the machine.
 
+Release 1.2: output_peak
+------------------------
+
+Release 1.2 adds ``output_peak`` (*Zurna-HAG interface*, Peak of the output
+stage) as an ECO on the final layout of release 1.1. The RTL, the testbench
+and the cases of release 1.1 stay as they are. ``eco/output_peak_rtl.patch``
+changes the register file, and ``eco/output_peak_tests.patch`` changes the
+reference model, the case generator and the ``registers`` case. ``make
+peak-src`` applies both to a copy of the sources in ``build/peak/src``, and
+the sign-off configuration of the ECO (``signoff/zurna_hag_peak.toml``) runs
+the testbench on that copy. The patched generator writes every other case
+byte for byte as before.
+
+The testbench already has twelve runs, the most that the sign-off allows, so
+the new tests are a further phase of the ``registers`` run. The model bounds
+the number of points held from the hits sent, the stalls and the drains, and a
+read of 0x0028 or of ``status`` expects the exact count where the bound is one
+value and a range where the register port's timing leaves it open. Every read
+of 0x0028 compares all 32 bits, so bits 31:10 are checked as 0. The phase
+runs about 940 case cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected read of 0x0028
+   * - Write 0xFFFFFFFF at idle
+     - 0, the count and not the data
+   * - Write while the count rises with ``sp_ready`` low, meeting a new peak
+     - 41 to 90
+   * - Steady at 200 points, then drained
+     - 200, with ``status`` at 200 and then 0
+   * - ``reg_rst_n`` alone in mid-traffic, first access after it
+     - 200, kept
+   * - Write while the count rises below the old peak of 200
+     - 101 to 140
+   * - FIFO and output registers full, ``sp_ready`` low
+     - 516, with ``status`` at 516
+   * - ``rst_n`` alone in mid-traffic, first access after it
+     - 0, with ``status`` at 0
+   * - 24 hits after the reset
+     - 24
+
+Results on the patched copy (commit 6541eac of the test patch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Patched ``registers`` case on the patched RTL, two-state
+     - Pass, 6.66 s
+   * - The same in the four-state simulator
+     - Pass, 7.00 s
+   * - Patched ``registers`` case on the RTL of release 1.1
+     - Fails: ``read of 0028 gave 00000000, expected 00000029 to 0000005a``,
+       7 errors, all at 0x0028
+   * - All twelve runs on the patched copy (``make peak-bench``)
+     - Pass, 62.7 s
+   * - Locked ``registers`` case on the patched RTL
+     - Passes. Its two reads of 0x0028 come before any traffic, where
+       ``output_peak`` is 0 by the specification, the value that release 1.1
+       gives for an unmapped address. A correct design cannot fail them, so
+       the change is seen at the port through the patched case alone.
+   * - Seven hand-made mutants of the peak register (write ignored, compare
+       reversed, reset removed, reset value 1, read of ``status`` instead,
+       write of the data instead of the count, no maximum)
+     - Each fails the patched case. Two of them also fail the locked case's
+       reads of 0x0028.
+
+The random-start runs of the simulator were not run on the patched case. The
+model takes a lone hit as being in the output stage 20 cycles after its
+packet with ``sp_ready`` low, which the specification states only for a hit
+that reaches the framer with ``sp_ready`` high. The reads that depend on it
+are range reads.
+
 Open items
 ----------
 
