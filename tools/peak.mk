@@ -6,7 +6,10 @@ COMMAND_peak_synth = $(SYNTHESIS_VERSION): $(SYNTHESIS) tools/synth.tcl $(PEAK_D
 COMMAND_peak_patch = $(LAYOUT_VERSION): $(LAYOUT) flow/peak.tcl
 COMMAND_peak_eco = $(LAYOUT_VERSION): $(LAYOUT) flow/eco.tcl
 COMMAND_peak_final = $(LAYOUT_VERSION): $(LAYOUT) flow/final.tcl, reports in both modes at both corners
-PEAK_RUN = $(PEAK_ENV) $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
+# The ECO runs on a fixed number of threads whatever THREADS says, so that its layout cannot depend on
+# the count.
+PEAK_THREADS := 4
+PEAK_RUN = $(PEAK_ENV) THREADS=$(PEAK_THREADS) $(LAYOUT) -no_init -no_splash -exit -threads $(PEAK_THREADS)
 PEAK_REPORT = for mode in func shift; do for corner in slow fast; do \
   STAGE=$(1) MODE=$$mode CORNER=$$corner FLOW_HOOKS=tools/hooks $(PEAK_RUN) -log $(PEAK)/$(1)/report_$${mode}_$$corner.log \
   flow/report.tcl || exit 1; done; done
