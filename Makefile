@@ -24,8 +24,8 @@ all: place
 # file, because sub-makes of the sign-off targets check the same stamps side by side.
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$.new; { echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "$*: inputs changed"; fi
 
 FORCE:
 

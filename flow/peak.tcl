@@ -73,9 +73,11 @@ foreach register $cone_registers {
   if {[$block findInst $name] ne "NULL"} {
     continue
   }
+  # Escape the bit index as the names read from the DEF have it, or the DEF takes it for a bus bit
   set scan_master [string map {sg13g2_df sg13g2_sdf} $master]
-  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
-  set q_net [odb::dbNet_create $block [lindex [split $name "\$"] 0]]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] $escaped]
+  set q_net [odb::dbNet_create $block [lindex [split $escaped "\$"] 0]]
   [$inst findITerm Q] connect $q_net
   lappend new_cells $inst
   lappend new_registers $inst

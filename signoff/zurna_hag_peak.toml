@@ -63,15 +63,15 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-# The ECO keeps every cell of release 1.1 where it was, and removes only the gates of the old read
-# multiplexer of core_rdata bits 9:0, with the antenna diodes on their nets, which drive nothing once
-# those registers read the new cone. Fill, which the ECO also removes and places again, is not counted
+# The ECO keeps every cell of release 1.1 where it was, and removes only the gates and buffers of the
+# old read multiplexer of core_rdata bits 9:0, which drive nothing once those registers read the new
+# cone. The stage would also remove an antenna diode left on a dead net; this ECO left none. Fill, which the ECO also removes and places again, is not counted
 # by the check. The names are the ones that the ECO stage writes to build/peak/patch/removed.txt, and
 # scripts/frozen_except.py copies them in between the two marker lines.
 [frozen]
 start = "$build/final/zurna_hag.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "gates and antenna diodes of the old read multiplexer of core_rdata bits 9:0, which drive nothing after the ECO and are removed"
+reason = "gates and buffers of the old read multiplexer of core_rdata bits 9:0, which drive nothing after the ECO and are removed"
 # removed cells, written by scripts/frozen_except.py
 except = [
   "_165302_",

@@ -48,14 +48,17 @@ check-counter-saturation: $(SATURATION_MODELS) $(RTL_FILES) tests/$(SATURATION_T
 	if [ $$clean = PASS ] && [ -z "$$survivors" ]; then echo "check-counter-saturation: PASS"; \
 	else echo "check-counter-saturation: FAIL"; exit 1; fi
 
+# The register file of design.json, which is the patched copy's with DESIGN_JSON of the ECO
+SATURATION_REG_FILE = $(filter %/reg_file.sv,$(RTL_FILES))
+
 # $(call saturation_mutant,NAME)
 define saturation_mutant
 @echo "counter saturation on the RTL with mutant $(1)"
 @mkdir -p $(SATURATION_DIR)/$(1)
-@sed "$(SATURATION_SED_$(1))" rtl/reg_file.sv > $(SATURATION_DIR)/$(1)/reg_file.sv
-@if cmp -s rtl/reg_file.sv $(SATURATION_DIR)/$(1)/reg_file.sv; then \
-  echo "FAIL: the mutation $(1) changed nothing in rtl/reg_file.sv"; exit 1; fi
-$(call saturation_run,$(SATURATION_DIR)/$(1),$(patsubst rtl/reg_file.sv,$(SATURATION_DIR)/$(1)/reg_file.sv,$(RTL_FILES)))
+@sed "$(SATURATION_SED_$(1))" $(SATURATION_REG_FILE) > $(SATURATION_DIR)/$(1)/reg_file.sv
+@if cmp -s $(SATURATION_REG_FILE) $(SATURATION_DIR)/$(1)/reg_file.sv; then \
+  echo "FAIL: the mutation $(1) changed nothing in $(SATURATION_REG_FILE)"; exit 1; fi
+$(call saturation_run,$(SATURATION_DIR)/$(1),$(patsubst $(SATURATION_REG_FILE),$(SATURATION_DIR)/$(1)/reg_file.sv,$(RTL_FILES)))
 
 endef
 
