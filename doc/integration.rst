@@ -18,6 +18,44 @@ signed off with the release bars at commit 1311f2f (runs/010). Release 1.0, a la
 block of the same function (2263.20 x 3364.20 um), is the layout of commit
 d5220a9 (runs/007), and its views are in ``views/`` of that commit.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``output_peak`` at 0x0028 (*Zurna-HAG
+interface*, Register map). It was made as an ECO on the final layout of
+release 1.1, which keeps every pin, the pin order, the outline and the place of
+every cell of release 1.1, so the block drops into the same place in the chip.
+``make peak-flow`` builds its layout into ``build/peak``, and ``make
+peak-views`` copies its views to ``views/release-1.2``. This is what changes
+for you:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or item
+     - Release 1.2 against release 1.1
+   * - Register map
+     - 0x0028 reads the peak of the output stage's count, and a write of any
+       value restarts it. Release 1.1 reads 0x0028 as 0.
+   * - Abstract (``zurna_hag.lef``) and pin order
+     - The same files, byte for byte
+   * - Timing models
+     - New files. The clock insertion of ``clk`` in the slow model is 1.691
+       ns early and 2.402 ns late (2.399 in release 1.1), and the models
+       agree with flat timing of the ECO layout within 10.67 ps
+   * - SDC of each mode
+     - New files. The port budgets refer to another register at the mean
+       clock arrival (``g_reorder[5].u_reorder.push_hit[13]``), because the
+       new registers moved the mean
+   * - Netlist, GDS and SPEF
+     - New files from the ECO layout
+   * - Spare cells
+     - 294 sets over the core, for fixes in the metal layers (*Zurna-HAG
+       floorplan*, Spare cells)
+
+Every other figure on this page is release 1.1's. The sign-off figures of
+release 1.2 are listed in its run record (runs/014).
+
 Views
 -----
 
