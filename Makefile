@@ -20,11 +20,12 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(op
 all: place
 
 # Rewrite a stage's stamp only when the checksums of its inputs or its command change, so that a stage
-# runs again for new content and never for a new date alone.
+# runs again for new content and never for a new date alone. Each make process writes a file of its own
+# before the rename, because CI runs several of them at once over the same stamps.
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+	@new=$@.$$$$; { echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$*: inputs changed"; fi
 
 FORCE:
 
@@ -179,19 +180,23 @@ include tests/tests.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
+# SIGNOFF_JOBS=N holds a sign-off target to N cores, where other runs share the machine.
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 .PHONY: cases signoff-function signoff-early check-placed-cells
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # layout checks of the sign-off on the routed design, for CI
 SIGNOFF_LAYOUT ?= size,placement,macros,grid,routing,antenna,slack
 
 signoff-layout: $(FINAL_DEF)
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -D build=$(BUILD) --out $(BUILD)/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -D build=$(BUILD) $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
 
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
 # `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
