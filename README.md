@@ -16,7 +16,8 @@ The block is **released as 1.1** (sign-off with the release bars at commit
 points of release 1.0 in 16.0% less standard-cell area and an outline 11.3%
 smaller, and takes its place. Its RTL is frozen at commit 9647159 and its
 layout is the one that commit c8c8294 first built; every later commit rebuilds
-the same DEF. Release 1.0 (commit d5220a9, runs/007) stays buildable.
+the same DEF, except in one CI run of commit 5249143, whose synthesis gave
+another netlist (runs/012). Release 1.0 (commit d5220a9, runs/007) stays buildable.
 
 ## Releases
 
@@ -230,7 +231,11 @@ Open, and not judged by any check that was run:
   within the reset rules and the register protocol, and the sixth is killed
   by an own test (*Zurna-HAG verification*, Surviving mutants).
 - **CI time.** CI builds the layout at full size, the hand-off views and the
-  early and layout sign-off checks (77 minutes for `.ci/run` on a clean checkout of f1ceb52 with an empty HOME, all 16 steps passing). It does not run the whole
+  early and layout sign-off checks, with independent steps side by side. On a
+  clean clone with an empty HOME, `.ci/run` took 51 minutes at cd10060 and
+  58 minutes at 5249143, against 77 minutes for the serial script at
+  f1ceb52 (runs/012). Its length is that of placement, the flow and the layout
+  sign-off in a row. It does not run the whole
   sign-off (74 minutes and up to about 44 GB beside the extra-rules run, at
   d5220a9) or the antenna check of the final GDS (77 minutes at d5220a9); `make signoff` runs both.
 
@@ -246,7 +251,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks (77 minutes on 14a0a8d) |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks, and the ECO layout of release 1.2 with its checks, which fail until their make targets exist. Steps run side by side, each with its log in `build/ci` (51 minutes on cd10060) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the twelve testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
