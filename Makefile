@@ -24,7 +24,7 @@ all: place
 # file, because sub-makes of the sign-off targets check the same stamps side by side.
 $(BUILD)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@new=$@.$$$$.new; { echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $$new && \
+	@new=$@.$$$$.new; { echo '$(COMMAND_$*)'; sha256sum $(INPUTS_$*); } > $$new || { rm -f $$new; exit 1; }; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "$*: inputs changed"; fi
 
 FORCE:
@@ -180,19 +180,23 @@ include tests/tests.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
+# SIGNOFF_JOBS=N holds a sign-off target to N cores, where other runs share the machine.
+SIGNOFF_JOBS ?=
+SIGNOFF_CORES = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 .PHONY: cases signoff-function signoff-early check-placed-cells
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # layout checks of the sign-off on the routed design, for CI
 SIGNOFF_LAYOUT ?= size,placement,macros,grid,routing,antenna,slack
 
 signoff-layout: $(FINAL_DEF)
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -D build=$(BUILD) --out $(BUILD)/signoff/layout
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT) -D build=$(BUILD) $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
 
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
 # `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
@@ -427,10 +431,10 @@ peak-own-checks: $(PEAK_FINAL_DEF) $(PEAK_FINAL_GDS)
 	echo "own checks of the ECO layout failed:$${failed:- none}"; test -z "$$failed"
 
 peak-signoff-function: $(PEAK_DESIGN_JSON)
-	signoff run $(PEAK_CONFIG) --only $(SIGNOFF_FUNCTION) -D build=$(BUILD) --out $(PEAK)/signoff/function
+	signoff run $(PEAK_CONFIG) --only $(SIGNOFF_FUNCTION) -D build=$(BUILD) $(SIGNOFF_CORES) --out $(PEAK)/signoff/function
 
 peak-signoff-layout: $(PEAK_FINAL_DEF)
-	signoff run $(PEAK_CONFIG) --only $(SIGNOFF_LAYOUT),frozen -D build=$(BUILD) --out $(PEAK)/signoff/layout
+	signoff run $(PEAK_CONFIG) --only $(SIGNOFF_LAYOUT),frozen -D build=$(BUILD) $(SIGNOFF_CORES) --out $(PEAK)/signoff/layout
 
 signoff-1.2: peak-signoff-whole peak-own-checks
 
