@@ -1,4 +1,4 @@
-Run 15: the output_peak ECO on the layout of release 1.1
+Run 17: the output_peak ECO on the layout of release 1.1
 ========================================================
 
 Release 1.2 adds ``output_peak`` at 0x0028 as an ECO on the final database of
