@@ -446,6 +446,15 @@ signoff:
 	$(MAKE) signoff-1.2 || failed="$$failed 1.2"; \
 	echo "sign-off failed for:$${failed:- none}"; test -z "$$failed"
 
+# picture of the ECO layout, which the README shows since release 1.2
+.PHONY: peak-picture
+peak-picture: $(PEAK_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen $(PEAK_ENV) STAGE=final IMAGE=$(LAYOUT_IMAGE) openroad -no_init -exit flow/picture.tcl \
+	  > $(PEAK)/final/picture.log 2>&1
+	if convert $(LAYOUT_IMAGE) -colors 32 PNG8:$(LAYOUT_IMAGE).small 2> /dev/null; then \
+	  mv $(LAYOUT_IMAGE).small $(LAYOUT_IMAGE); else rm -f $(LAYOUT_IMAGE).small; fi
+	@ls -l $(LAYOUT_IMAGE)
+
 # the bench's runs on the patched copy, in Verilator
 peak-bench: $(PEAK_DESIGN_JSON)
 	$(MAKE) bench-verilator BUILD=$(PEAK) DESIGN_JSON=$(PEAK_DESIGN_JSON) BENCH_CASES=$(CURDIR)/$(PEAK_SRC)/tests/cases
