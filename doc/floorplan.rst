@@ -286,7 +286,7 @@ then adds at most 50 fF and 0.22 ns, so a fix through a spare costs its path
 under 0.45 ns, about 6% of the clock period. The grid puts every point within
 150 um of a grid point, and the sets that move off the macros and are then
 legalized into full rows lie farther. On the ECO layout every scan register
-lies within 230.6 um of a spare flop (commit 16d01f9, ``peak:`` line of the
+lies within 230.6 um of a spare flop (commit 66b2063, ``peak:`` line of the
 ECO stage's log).
 
 Every input of a spare is tied low, and every output is left open. A spare

@@ -47,7 +47,9 @@ merged, paired with a trigger and written to the output FIFO.
      - Register port on ``reg_clk``, level handshake to the core
    * - ``reg_file``
      - 1
-     - Settings, counters, status, table access
+     - Settings, counters, status, table access; from release 1.2 also
+       ``output_peak``, ten registers on ``clk`` that take the larger of
+       their value and ``fill_level`` in every cycle
 
 The wrappers ``table_ram``, ``fifo_ram``, ``clock_gate``, ``sync_cell`` and
 ``reset_sync`` hold every kit cell that the RTL names. Shared types and the

@@ -572,6 +572,45 @@ packet with ``sp_ready`` low, which the specification states only for a hit
 that reaches the framer with ``sp_ready`` high. The reads that depend on it
 are range reads.
 
+Own checks of the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make peak-own-checks`` runs the checks of this page on the ECO layout in
+``build/peak``, each in a folder of its own. In the record run of release 1.2
+(``make -k -j2 signoff-1.2``, commit cc14472, runs/014) none failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``peak-cells``
+     - 368,633 instances, spares and ties included, all approved
+   * - ``peak-equiv``
+     - Equivalent to the patched RTL in 88 s, with the hints of the patched
+       copy's own synthesis
+   * - ``peak-scan-shift``
+     - 32 chains pass; chain 17 holds the ten new registers and 838 flops,
+       the other core chains 828 or 829, chain 31 86
+   * - ``peak-reset-x``
+     - No control output unknown after reset, on the patched RTL and the ECO
+       netlist
+   * - ``peak-topmetal2``, ``peak-antenna``
+     - No TopMetal2 line and no antenna ratio over its limit
+   * - ``peak-clocks``
+     - SRAM clock lead 0.134 to 0.206 ns at fast and 0.362 to 0.520 ns at
+       slow, port registers within 0.120 ns of the mean
+   * - ``peak-handoff-check``
+     - Views of ``build/peak/handoff`` equal to the layout, arcs within
+       10.67 ps of flat timing
+   * - ``peak-saturation``
+     - The counters of the patched register file stop at the top, and the
+       three mutants are killed
+
+The list of removed cells in the ECO's sign-off configuration is held to the
+ECO stage's own list by ``scripts/frozen_except.py --check``. A copy of that
+list with one name left out failed it (``does not list the 177 cells``).
+
 Open items
 ----------
 

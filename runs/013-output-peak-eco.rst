@@ -6,9 +6,12 @@ release 1.1. The RTL patch (``eco/output_peak_rtl.patch``) adds ten registers
 that follow the largest count of the output stage, and a case of the read
 multiplexer. ``make peak-flow`` synthesizes the patched copy, copies the cones
 of the changed registers into the final database, and runs the electrical ECO,
-final stage and reports of release 1.1 on the result. The figures below are
-from the ECO layout built by commit 1fe34da's scripts, which every later
-commit rebuilds unchanged.
+final stage and reports of release 1.1 on the result. Commit 1fe34da first
+built the ECO layout. Commit 66b2063 escaped the bit index of the new
+registers' names, as the DEF's other names have it, because the sign-off had
+found 32 nets of those registers without parasitics. That layout has the same
+cells, places and figures, and every later commit rebuilds it unchanged; the
+figures below are its own.
 
 Cone
 ----
@@ -81,7 +84,7 @@ Flow reports of the final stage, on extracted parasitics:
 
    * - Figure
      - Release 1.1 (c8c8294)
-     - ECO layout (1fe34da)
+     - ECO layout (66b2063)
    * - Setup, functional, slow
      - +0.131 ns
      - +0.122 ns

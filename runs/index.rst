@@ -18,7 +18,11 @@ it and matched in all 21 figures. Release 1.0's record (run 8, judged by run
 9) is the file of commit d5220a9.
 
 Run 14 changed no layout and has no row: it added a test for the
-reorder bound's pushed term, which killed mutant 22 (runs/011).
+reorder bound's pushed term, which killed mutant 22 (runs/011). Runs 15 and
+16 timed CI with its steps side by side (runs/012) and have no row either.
+From run 17 on, the rows are those of release 1.2, the ECO on the layout of
+release 1.1. Its figures are held to the ``zurna_hag-peak`` rows of
+``signoff.csv``, which run 18 wrote.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +190,28 @@ reorder bound's pushed term, which killed mutant 22 (runs/011).
      -
      - Release run of release 1.1 (runs/010): SIGNOFF PASS with the release
        bars, 32 checks, record 21 of 21
+   * - 17
+     - 66b2063 (ECO on the layout of c8c8294)
+     - ECO, fill
+     - 144,656
+     - +0.122 (flow)
+     - 0
+     - +0.105 (flow)
+     - not measured
+     - 0
+     -
+     - The output_peak ECO of release 1.2 (runs/013): 4,387 cells added, 178
+       removed, 0 moved; setup -1.386 ns before one repair round
+   * - 18
+     - cc14472 (ECO layout of run 17)
+     - sign-off
+     - 144,656
+     - +0.261 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - not measured
+     - 0
+     -
+     - Record run of release 1.2 (runs/014): SIGNOFF PASS, 32 checks, frozen
+       and goals judged, ``zurna_hag-peak`` rows of ``signoff.csv`` written;
+       92.6 mW

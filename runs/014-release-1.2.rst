@@ -1,0 +1,90 @@
+Runs 18 to 20: sign-off of release 1.2
+======================================
+
+Release 1.2 is the ECO layout of runs/013, signed off with its own
+configuration, ``signoff/zurna_hag_peak.toml``. It includes the locked limits
+unchanged and adds the ``[frozen]`` table against the final DEF of release
+1.1, the goals of the ECO, and the views of ``views/release-1.2``. Each run
+below was made in a clean clone of the commit named, beside the locked
+limits, with the build folder holding the layouts that ``make peak-flow``
+had built, so no stage ran again.
+
+Record run (run 18)
+-------------------
+
+``make -k -j2 signoff-1.2 THREADS=4 SIGNOFF_FLAGS="--record -j 8"`` at
+cc14472 took 90 minutes and at most 18.3 GB in one process. It wrote the
+``zurna_hag-peak`` rows of ``runs/signoff.csv``, committed in 98935d4.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 1522 s
+   PASS  slack        39 of 39 items passed, 1358 s
+   PASS  routing      6 of 6 items passed, 4601 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 18 s
+   SIGNOFF PASS zurna_hag-peak: 32 passed; not applicable: levels, record
+   own checks of the ECO layout failed: none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (1311f2f)
+     - Release 1.2 (cc14472)
+   * - Setup, functional, slow
+     - +0.272 ns
+     - +0.261 ns
+   * - Hold, fast
+     - +0.113 ns
+     - +0.113 ns
+   * - Shift, setup at slow
+     - +1.688 ns
+     - +1.675 ns
+   * - Port skew, ``clk``
+     - 110 ps
+     - 115 ps
+   * - Clock slew, typical
+     - 84 ps
+     - 98.6 ps, at ``u_reg_file.output_peak[3]``
+   * - Power, workload window
+     - 92.5 mW
+     - 92.6 mW
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.062%, 0.101%
+     - 0.063%, 0.1005%
+   * - Synthesized cells
+     - 144,858
+     - 144,656
+   * - Mutants, all and control
+     - 26 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+The worst clock slew is at a register of the ECO, whose leaf is a copy of a
+``sg13g2_buf_2`` leaf buffer that drives 8 registers over a longer wire than
+its model. It is within the limit of 150 ps. Setup lost 11 ps to the
+longer wires of the old paths that the ECO routed again. Synthesis of the
+patched copy gave 202 cells fewer than that of release 1.1, from the same
+script, though only the register file changed. Its netlist is the reference
+of ``equiv``, which proved the ECO layout equal to it.
+
+The survivors of the mutants are those of release 1.1 but 22, which the push
+ladder of ``test=limits`` kills (runs/011): 1 and 109 (killed by the counter
+saturation check), and 16, 26 and 101 (argued equivalent).
+
+Release run (run 19)
+--------------------
+
+RELEASE_TEXT
+
+Release 1.1 at the new die goal (run 20)
+----------------------------------------
+
+RUN20_TEXT
+
+Not run
+-------
+
+The kit's extra DRC rules were not run on the GDS of release 1.2, because a
+run takes about three hours and the whole sign-offs came first. CI with the
+ECO steps was not timed on this machine.

@@ -9,15 +9,17 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 
 ![Routed layout](doc/images/layout.png)
 
-*The routed layout of release 1.1, first built at commit c8c8294, without rails and vias (`make picture-final`).*
+*The routed layout of release 1.2, the ECO of commit 66b2063 on the layout of release 1.1, without rails and vias (`make peak-picture`).*
 
-The block is **released as 1.1** (sign-off with the release bars at commit
-1311f2f, runs/010). Release 1.1 has the function, ports, registers and space
-points of release 1.0 in 16.0% less standard-cell area and an outline 11.3%
-smaller, and takes its place. Its RTL is frozen at commit 9647159 and its
-layout is the one that commit c8c8294 first built; every later commit rebuilds
-the same DEF, except in one CI run of commit 5249143, whose synthesis gave
-another netlist (runs/012). Release 1.0 (commit d5220a9, runs/007) stays buildable.
+The block is **released as 1.2**, signed off with the release bars at commit
+RELEASE_COMMIT (runs/014). Release 1.2 is release 1.1 with one more register,
+`output_peak` at 0x0028, which keeps the peak of the output stage's count
+(*Zurna-HAG interface*, Peak of the output stage), and 294 sets of spare cells.
+It was made as an ECO on the final layout of release 1.1: every pin, the pin
+order, the outline and the place of every cell of release 1.1 are kept, and
+the views differ only in their timing (*Zurna-HAG integration notes*, Release
+1.2). The sources of release 1.1 stay as they are, so `make` still builds
+release 1.1, and the ECO's RTL and test changes are patches in `eco/`.
 
 ## Releases
 
@@ -25,6 +27,7 @@ another netlist (runs/012). Release 1.0 (commit d5220a9, runs/007) stays buildab
 |---|---|---|---|---|---|---|---|
 | 1.0 | d5220a9 | 2263.20 x 3364.20 (7,613,857 um2) | 3,272,898 um2 | 162,310 | +0.284 ns | +0.085 ns | 156.0 mW |
 | 1.1 | 1311f2f (sign-off), c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns | +0.113 ns | 92.5 mW |
+| 1.2 | RELEASE_COMMIT (sign-off), ECO on the layout of c8c8294 | the same | 1.1's, with 4,387 cells added (3,822 of them spare and tie cells) and 178 removed | 144,656 | +0.261 ns | +0.113 ns | 92.6 mW |
 
 Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
 floorplan* does. Slack is setup at the slow corner and hold at the fast
@@ -32,10 +35,93 @@ corner in the functional mode, and power is over the workload window at the
 typical corner, all from the release sign-off of each. The 1.1 target of at
 most 2,782,000 um2 (15% below 1.0) is met by 33,253 um2 (runs/008).
 
-To rebuild release 1.0, check out commit d5220a9 in a clean folder beside the
-locked limits and run `make final gds THREADS=4`, then
-`make -k -j2 signoff SIGNOFF_FLAGS=--release`. Its layout, views and records
-are those of that commit. From commit 9647159 on, `make` builds release 1.1.
+To rebuild each release, work in a clean checkout beside the locked limits:
+
+- **1.0:** check out commit d5220a9 and run `make final gds THREADS=4`, then
+  `make -k -j2 signoff SIGNOFF_FLAGS=--release`. Its layout, views and records
+  are those of that commit.
+- **1.1:** from commit 9647159 on, `make final gds` builds the layout of
+  release 1.1 into `build/final`, and `make views` its views into `views/`.
+- **1.2:** `make peak-flow` applies the patches of `eco/` to a copy of the
+  sources in `build/peak/src`, synthesizes the copy, and runs the ECO on the
+  final database of release 1.1 into `build/peak`, about 11 minutes after
+  release 1.1's layout. `make peak-views` copies its views into
+  `views/release-1.2`.
+
+`make -k -j2 signoff THREADS=4` builds both layouts and signs off release 1.1
+(`signoff/zurna_hag.toml`) and then release 1.2
+(`signoff/zurna_hag_peak.toml`), each beside its own checks.
+
+## Release 1.2: targets and results
+
+Figures are from the runs named in the last column: the record run at cc14472
+(runs/014), the release run at RELEASE_COMMIT, and the ECO run (runs/013), all
+on the same ECO layout. Timing is at the slow corner in the functional mode
+unless named, with 5% derates and 0.23 ns setup uncertainty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| `output_peak` | register at 0x0028, *Zurna-HAG interface* | the patched `registers` case passes on the patched RTL in both simulators and fails on release 1.1's RTL (7 errors, all at 0x0028); 7 hand-made mutants of the register fail it; bench 16 of 16, gate-level runs 24 of 24 on the ECO netlists | 6541eac; sign-off cc14472 |
+| Frozen | pins, pin order, outline and placement of release 1.1 | 0 changes in each; cells moved 0, resized 0 | cc14472 |
+| Cells added, removed | within the ECO record's bounds, 4,588 and 178 | 4,387 (381 of the cones and registers, 4 leaf copies, 3,822 spare and tie cells, the rest repair buffers) and 178 | cc14472; runs/013 |
+| Nets routed again | within 3,450 | 2,915 (sign-off); 1,725 routed by the ECO stage itself | cc14472; runs/013 |
+| Spare cells | a set within 250 um of every register (*Zurna-HAG floorplan*, Spare cells) | 294 sets of 10 cells and 3 ties; every scan register within 230.6 um | 66b2063 |
+| Core clock, setup | 7.8125 ns (128 MHz) | +0.261 ns sign-off (+0.122 ns flow); slack 39 of 39 items met | sign-off cc14472; flow 66b2063 |
+| Hold, fast corner | met; SRAM inputs and the SRAM clock lead above 0.1 ns | +0.113 ns sign-off in both modes, so every SRAM input is at least 0.113 ns; SRAM clock lead 0.134 to 0.206 ns at fast, 0.362 to 0.520 ns at slow (`check_clocks.py`) | sign-off cc14472; flow 66b2063 |
+| Shift mode | 40 ns | setup +1.675 ns at slow, hold +0.113 ns at fast (sign-off) | cc14472 |
+| Clock insertion, port skew, clock slew | at most 3.0 ns; within 300 ps; 150 ps | 2.753 ns (`clk`), SRAM pins 2.146 ns (flow); port skew 115 ps; clock slew 98.6 ps, at an ECO register (sign-off clocks 16 of 16) | flow 66b2063; sign-off cc14472 |
+| Throughput, latency | 1 point per cycle; 20 cycles | 1.0, 0 hits lost; 20 (sign-off goals) | cc14472 |
+| Outline | die at most 6,752,395 um2 | 2131.68 x 3167.64 um, unchanged | cc14472 |
+| Static IR drop | at most 3% per rail | 0.063% on `VDD`, 0.1005% on `VSS` | cc14472 |
+| Power | recorded | 92.6 mW over the workload window (internal 71.8, switching 20.7, leakage 0.04; clock network 24.0) | cc14472 |
+| Cell list | approved cells only, spares and ties counted | 368,633 instances, fill, ties, spares and diodes included, all approved; a planted removed cell is caught (sign-off faults) | cc14472 |
+| Routing, antennas | clean | 0 router violations, routing 6 of 6, antenna pass; own antenna check of the GDS 0 items | cc14472 |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the extra rules were not run on this GDS | cc14472 |
+| Equivalence | layout to the patched RTL | sign-off `equiv` 6 of 6 against the patched RTL synthesized again, `rtl` 6 of 6 against the patched copy; own check of the ECO netlist equivalent in 88 s | cc14472 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.5% branches; 27 of 30 and 18 of 20 | cc14472 |
+| Scan | every chain shifts | 32 chains pass; the ten new registers are on chain 17 (838 flops) | cc14472 |
+| Hand-off views | rebuilt from the ECO layout | sign-off rebuilt 6 of 6 against `views/release-1.2`; abstract and pin order equal to release 1.1's; arcs within 10.67 ps of flat timing | cc14472 |
+
+## Release 1.2
+
+- **Layout:** `make peak-flow` from the final database of release 1.1; the
+  ECO run is recorded in runs/013.
+- **Record:** `make -k -j2 signoff-1.2 THREADS=4 SIGNOFF_FLAGS="--record -j 8"`
+  in a clean checkout of cc14472 beside the locked limits: SIGNOFF PASS, 32
+  checks passed (levels and record not applicable), 90 minutes; it wrote the
+  `zurna_hag-peak` rows of `runs/signoff.csv` (committed in 98935d4).
+- **Sign-off:** RELEASE_LINE
+- **Own checks** of the ECO layout, in both runs: cell list, equivalence of
+  the ECO netlist with the patched RTL, scan shift through all 32 chains, no
+  unknown control output after reset, TopMetal2 spacing, antenna ratios of
+  the GDS, clock trees and SRAM lead, the hand-off views against the layout
+  and counter saturation on the patched copy. None failed. The floorplan
+  check and the merge-node proof are release 1.1's, since the ECO keeps the
+  placement and the merge node.
+- **Release 1.1** at the tightened die goal: 11_LINE
+
+Open:
+
+- **Extra DRC rules.** The kit's extra rules were not run on the GDS of
+  release 1.2; on release 1.1's they found 0 markers (14a0a8d).
+- **Locked registers case.** The locked `registers` case passes on the
+  patched RTL: its reads of 0x0028 come before any traffic, where
+  `output_peak` is 0 as the unmapped address of release 1.1 reads. The change
+  is seen at the port through the patched case (*Zurna-HAG verification*,
+  Release 1.2).
+- **Synthesis.** One clean CI clone of 5249143 synthesized another netlist
+  from the same inputs (144,479 cells), and that layout missed the SRAM clock
+  lead (0.313 ns against 0.35); five later syntheses gave the release netlist
+  (runs/012). The cause was not found, and the ECO assumes release 1.1's
+  netlist.
+- **CI time.** With the ECO steps, `.ci/run` was not timed; the steps of
+  release 1.1 side by side took 51 and 58 minutes (runs/012).
+- **Release 1.1's open items still apply:** no density check or fill, SRAMs
+  as black boxes in DRC and LVS, static IR drop without glitch power,
+  144,656 synthesized cells against about 105,000 planned, and 9 of 1,112
+  hits dropped under contention, each counted.
+- **Mutants.** Survivors 1 and 109 are killed by the counter saturation
+  check, and 16, 26 and 101 are argued equivalent, as in release 1.1.
 
 ## Release 1.1: targets and results
 
@@ -101,15 +187,15 @@ target of the table above, the whole sign-off with the release bars and the
 own checks in the same run (1311f2f), the kit's extra DRC rules (14a0a8d), the
 hand-off views, and the documents at 1.1.
 
-Open, and not judged by any check that was run:
+Open at the release of 1.1 (the current list is under Release 1.2):
 
 - **Density.** The sign-off's DRC did not check density, and the layout has no
   metal or active fill. The chip's fill step must cover the block.
 - **Size.** 144,858 synthesized cells (release sign-off, 1311f2f) against
   about 105,000 planned, even at the smallest accepted reorder depth
   (runs/001). The limit of the locked limits, 210,000, is met.
-- **Outline goal.** The locked die goal is still that of release 1.0,
-  7,613,858 um2; release 1.1's outline is 6,752,395 um2.
+- **Outline goal.** The locked die goal was still that of release 1.0,
+  7,613,858 um2. The lock now holds release 1.1's outline, 6,752,395 um2.
 - **SRAM internals.** DRC and LVS read the SRAM macros as the kit's black
   boxes.
 - **Power.** Glitch power is left out, and the IR drop is static with ideal
@@ -130,7 +216,9 @@ Open, and not judged by any check that was run:
   ports lead flat timing by up to 77.8 ps, which is pessimistic for the
   framer's hold; `make handoff-check` allows such a lead up to 100 ps and
   counts it (first seen at c8c8294, runs/009; the same in the record run of
-  14a0a8d, runs/010). The cause was not found.
+  14a0a8d, runs/010). The cause was found since: flat timing took the path of
+  the largest clock reconvergence credit, not the earliest arrival
+  (*Zurna-HAG integration notes*, Agreement with the layout, commit aa8b1b7).
 - **Global routing.** 104 edges over their adjusted capacity (c8c8294),
   against 12 in release 1.0, none short of real tracks; the router ended with
   no violations.
@@ -231,11 +319,7 @@ Open, and not judged by any check that was run:
   within the reset rules and the register protocol, and the sixth is killed
   by an own test (*Zurna-HAG verification*, Surviving mutants).
 - **CI time.** CI builds the layout at full size, the hand-off views and the
-  early and layout sign-off checks, with independent steps side by side. On a
-  clean clone with an empty HOME, `.ci/run` took 51 minutes at cd10060 and
-  58 minutes at 5249143, against 77 minutes for the serial script at
-  f1ceb52 (runs/012). Its length is that of placement, the flow and the layout
-  sign-off in a row. It does not run the whole
+  early and layout sign-off checks (77 minutes for `.ci/run` on a clean checkout of f1ceb52 with an empty HOME, all 16 steps passing). It does not run the whole
   sign-off (74 minutes and up to about 44 GB beside the extra-rules run, at
   d5220a9) or the antenna check of the final GDS (77 minutes at d5220a9); `make signoff` runs both.
 
@@ -251,7 +335,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks, and the ECO layout of release 1.2 with its checks, which fail until their make targets exist. Steps run side by side, each with its log in `build/ci` (51 minutes on cd10060) |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants of both releases, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks, then the ECO layout of release 1.2 with its cell list, equivalence, scan shift and layout, slack and frozen checks. Steps run side by side, each with its log in `build/ci` (runs/012) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the twelve testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
@@ -266,7 +350,10 @@ that `tools/README.rst` names with their versions and the step each runs.
 | `make check-merge-node-equiv` | Proves the merge node equal at its outputs to the node of release 1.0, and fails on a copy with the bound a cycle late |
 | `make handoff` | Hand-off views into `build/handoff`; `make views` copies the committed ones into `views/`, `make handoff-check` compares them with the layout |
 | `make picture-final` | Writes `doc/images/layout.png` from the final DEF |
-| `make -k -j2 signoff` | The whole sign-off and the project's own checks side by side, from a clean checkout; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
+| `make peak-src`, `make peak-bench` | The patched copy of the sources for release 1.2, and the twelve testbench runs on it |
+| `make peak-flow` | The ECO of release 1.2 on the final database of release 1.1, through fill and GDS, into `build/peak` |
+| `make peak-handoff`, `make peak-views`, `make peak-handoff-check` | The hand-off views of the ECO layout, their committed copies in `views/release-1.2`, and their comparison with the layout |
+| `make -k -j2 signoff` | Both layouts from a clean checkout, then the whole sign-off of release 1.1 and of release 1.2, each beside its own checks (`signoff-1.1`, `signoff-1.2` run one of them); `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
 | `make signoff-extra-rules` | The kit's DRC with its extra rules on the final GDS, in a run of its own |
 
 `build/` holds every result and is never committed.
