@@ -229,3 +229,30 @@ Five more syntheses of 5249143 all gave the netlist of release 1.1: one alone
 in the clone of run 16 with an empty HOME, one in the work tree, and three
 beside the function checks and the counter saturation test. The cause was not
 found.
+
+Run with the ECO steps
+----------------------
+
+A clean clone of ca6a8ac, with the ECO targets in place, ran ``.ci/run`` with
+an empty HOME beside the release sign-off of release 1.2, so its times are
+those of a loaded machine. Every step of the flow and of the ECO that ended
+passed, and both layouts came out byte for byte those of the release build:
+
+.. code-block:: text
+
+   22:27:36 passed  flow in 1163 s
+   22:31:06 passed  hand-off views in 210 s
+   22:34:56 passed  peak flow in 440 s
+   22:35:30 passed  peak scan shift in 34 s
+   22:37:53 passed  peak equivalence in 177 s
+
+The peak flow takes 7 minutes, not the 20 to 30 of the estimate, so the path
+that sets the run's length stays placement, flow and the layout sign-offs.
+The machine's swap then filled, with the two layout sign-offs of this run,
+both function checks and the release sign-off all at once, and the run was
+stopped after 60 minutes. By then the ECO's layout sign-off had passed size,
+placement, grid, antenna and frozen (926 s). The function checks, the early
+sign-off and the slack and routing checks of both layouts did not end in this
+run. They passed on the same layouts and sources in the record run of
+release 1.2 (runs/014) and in runs 15 and 16. The time of a whole CI run with
+the ECO steps on an idle machine is not measured.

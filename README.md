@@ -12,7 +12,7 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 *The routed layout of release 1.2, the ECO of commit 66b2063 on the layout of release 1.1, without rails and vias (`make peak-picture`).*
 
 The block is **released as 1.2**, signed off with the release bars at commit
-RELEASE_COMMIT (runs/014). Release 1.2 is release 1.1 with one more register,
+98935d4 (runs/014). Release 1.2 is release 1.1 with one more register,
 `output_peak` at 0x0028, which keeps the peak of the output stage's count
 (*Zurna-HAG interface*, Peak of the output stage), and 294 sets of spare cells.
 It was made as an ECO on the final layout of release 1.1: every pin, the pin
@@ -27,7 +27,7 @@ release 1.1, and the ECO's RTL and test changes are patches in `eco/`.
 |---|---|---|---|---|---|---|---|
 | 1.0 | d5220a9 | 2263.20 x 3364.20 (7,613,857 um2) | 3,272,898 um2 | 162,310 | +0.284 ns | +0.085 ns | 156.0 mW |
 | 1.1 | 1311f2f (sign-off), c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns | +0.113 ns | 92.5 mW |
-| 1.2 | RELEASE_COMMIT (sign-off), ECO on the layout of c8c8294 | the same | 1.1's, with 4,387 cells added (3,822 of them spare and tie cells) and 178 removed | 144,656 | +0.261 ns | +0.113 ns | 92.6 mW |
+| 1.2 | 98935d4 (sign-off), ECO on the layout of c8c8294 | the same | 1.1's, with 4,387 cells added (3,822 of them spare and tie cells) and 178 removed | 144,656 | +0.261 ns | +0.113 ns | 92.6 mW |
 
 Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
 floorplan* does. Slack is setup at the slow corner and hold at the fast
@@ -55,7 +55,7 @@ To rebuild each release, work in a clean checkout beside the locked limits:
 ## Release 1.2: targets and results
 
 Figures are from the runs named in the last column: the record run at cc14472
-(runs/014), the release run at RELEASE_COMMIT, and the ECO run (runs/013), all
+(runs/014), the release run at 98935d4, and the ECO run (runs/013), all
 on the same ECO layout. Timing is at the slow corner in the functional mode
 unless named, with 5% derates and 0.23 ns setup uncertainty.
 
@@ -114,8 +114,11 @@ Open:
   lead (0.313 ns against 0.35); five later syntheses gave the release netlist
   (runs/012). The cause was not found, and the ECO assumes release 1.1's
   netlist.
-- **CI time.** With the ECO steps, `.ci/run` was not timed; the steps of
-  release 1.1 side by side took 51 and 58 minutes (runs/012).
+- **CI time.** The steps of release 1.1 side by side took 51 and 58 minutes
+  (runs/012). A run with the ECO steps, at ca6a8ac on a loaded machine,
+  passed every flow, ECO and own-check step that ended, with the ECO flow in
+  7 minutes, and was stopped after 60 minutes when the swap filled; its time
+  on an idle machine is not measured.
 - **Release 1.1's open items still apply:** no density check or fill, SRAMs
   as black boxes in DRC and LVS, static IR drop without glitch power,
   144,656 synthesized cells against about 105,000 planned, and 9 of 1,112
