@@ -75,12 +75,41 @@ saturation check), and 16, 26 and 101 (argued equivalent).
 Release run (run 19)
 --------------------
 
-RELEASE_TEXT
+``make -k -j2 signoff-1.2 THREADS=4 SIGNOFF_FLAGS="--release -j 8"`` at
+98935d4 took 100 minutes, for its first hour beside a CI run of the same
+layouts (runs/012), which filled the swap. Every figure lay within 2% of the
+record (record 21 of 21).
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 1882 s
+   PASS  goals        8 of 8 items passed, 0 s
+   own checks of the ECO layout failed: none
+   PASS  faults       1 of 1 items passed, 18 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS zurna_hag-peak: 33 passed; not applicable: levels
+
+The goals of the ECO passed as in the record run: cells moved 0, cells added
+4,387 of at most 4,588, cells removed 178 of at most 178, nets routed again
+2,915 of at most 3,450.
 
 Release 1.1 at the new die goal (run 20)
 ----------------------------------------
 
-RUN20_TEXT
+The lock now holds release 1.1's outline as the die goal, 6,752,395 um2.
+``signoff run signoff/zurna_hag.toml --only lock,size,placement,goals`` at
+8cbf7a2, on the layout of c8c8294, passed the lock (3 of 3), size and
+placement, and the die goal:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  placement    3 of 3 items passed, 72 s
+   die_area_um2: 6.7524e+06 (at most 6.7524e+06)
+
+The three bench goals of that run had no bench to read, and reported so as
+errors. A whole release run of release 1.1 at 8cbf7a2 was started after run
+19 and had not ended when this record was written.
 
 Not run
 -------

@@ -215,3 +215,15 @@ release 1.1. Its figures are held to the ``zurna_hag-peak`` rows of
      - Record run of release 1.2 (runs/014): SIGNOFF PASS, 32 checks, frozen
        and goals judged, ``zurna_hag-peak`` rows of ``signoff.csv`` written;
        92.6 mW
+   * - 19
+     - 98935d4 (ECO layout of run 17)
+     - sign-off
+     - 144,656
+     - +0.261 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - not measured
+     - 0
+     -
+     - Release run of release 1.2 (runs/014): SIGNOFF PASS with the release
+       bars, 33 checks, record 21 of 21

@@ -90,7 +90,10 @@ unless named, with 5% derates and 0.23 ns setup uncertainty.
   in a clean checkout of cc14472 beside the locked limits: SIGNOFF PASS, 32
   checks passed (levels and record not applicable), 90 minutes; it wrote the
   `zurna_hag-peak` rows of `runs/signoff.csv` (committed in 98935d4).
-- **Sign-off:** RELEASE_LINE
+- **Sign-off:** `make -k -j2 signoff-1.2 THREADS=4 SIGNOFF_FLAGS="--release -j 8"`
+  in the same checkout at 98935d4: SIGNOFF PASS, 33 checks passed with lock,
+  frozen, rebuilt, goals, faults and record judged (record 21 of 21), levels
+  not applicable, 100 minutes (runs/014).
 - **Own checks** of the ECO layout, in both runs: cell list, equivalence of
   the ECO netlist with the patched RTL, scan shift through all 32 chains, no
   unknown control output after reset, TopMetal2 spacing, antenna ratios of
@@ -98,7 +101,11 @@ unless named, with 5% derates and 0.23 ns setup uncertainty.
   and counter saturation on the patched copy. None failed. The floorplan
   check and the merge-node proof are release 1.1's, since the ECO keeps the
   placement and the merge node.
-- **Release 1.1** at the tightened die goal: 11_LINE
+- **Release 1.1** at the tightened die goal: `signoff run signoff/zurna_hag.toml
+  --only lock,size,placement,goals` at 8cbf7a2 passed lock 3 of 3, size and
+  placement, and the die goal (6,752,394.8 um2, at most 6,752,395); its bench
+  goals had no bench in that run. A whole release run of release 1.1 at
+  8cbf7a2 had not ended when this was written (runs/014).
 
 Open:
 
