@@ -107,6 +107,13 @@ unless named, with 5% derates and 0.23 ns setup uncertainty.
   goals had no bench in that run. A whole release run of release 1.1 at
   8cbf7a2 had not ended when this was written (runs/014).
 
+Closed for release 1.2: the register and its tests on the patched copy, the
+ECO with its spare cells and the frozen sign-off configuration, the record
+and release runs with the own checks in the same runs (cc14472, 98935d4), the
+views at 1.2, the cause of the early clock-to-output differences of the slow
+model (aa8b1b7), the lock's die goal at release 1.1's outline, and CI with its
+steps side by side (runs/012).
+
 Open:
 
 - **Extra DRC rules.** The kit's extra rules were not run on the GDS of
