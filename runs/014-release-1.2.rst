@@ -1,5 +1,5 @@
-Runs 18 to 20: sign-off of release 1.2
-======================================
+Runs 18 to 20: sign-off of release 1.2, and of 1.1 again
+========================================================
 
 Release 1.2 is the ECO layout of runs/013, signed off with its own
 configuration, ``signoff/zurna_hag_peak.toml``. It includes the locked limits
@@ -108,8 +108,19 @@ placement, and the die goal:
    die_area_um2: 6.7524e+06 (at most 6.7524e+06)
 
 The three bench goals of that run had no bench to read, and reported so as
-errors. A whole release run of release 1.1 at 8cbf7a2 was started after run
-19 and had not ended when this record was written.
+errors. The whole release run of release 1.1 followed run 19, with
+``make -k -j2 signoff-1.1 THREADS=4 SIGNOFF_FLAGS="--release -j 8"`` at
+8cbf7a2 in a clean clone, on the layout of c8c8294, and took 82 minutes:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS zurna_hag: 32 passed; not applicable: frozen, levels
+   own checks failed: none
+
+Its own checks included the view comparison without the 100 ps allowance for
+early arcs, which passed.
 
 Not run
 -------

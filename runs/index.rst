@@ -227,3 +227,15 @@ release 1.1. Its figures are held to the ``zurna_hag-peak`` rows of
      -
      - Release run of release 1.2 (runs/014): SIGNOFF PASS with the release
        bars, 33 checks, record 21 of 21
+   * - 20
+     - 8cbf7a2 (layout of c8c8294)
+     - sign-off
+     - 144,858
+     - +0.272 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 104
+     - 0
+     -
+     - Release run of release 1.1 under the lock with its own outline as the
+       die goal (runs/014): SIGNOFF PASS, 32 checks, record 21 of 21

@@ -104,8 +104,10 @@ unless named, with 5% derates and 0.23 ns setup uncertainty.
 - **Release 1.1** at the tightened die goal: `signoff run signoff/zurna_hag.toml
   --only lock,size,placement,goals` at 8cbf7a2 passed lock 3 of 3, size and
   placement, and the die goal (6,752,394.8 um2, at most 6,752,395); its bench
-  goals had no bench in that run. A whole release run of release 1.1 at
-  8cbf7a2 had not ended when this was written (runs/014).
+  goals had no bench in that run. The whole release run of release 1.1,
+  `make -k -j2 signoff-1.1 THREADS=4 SIGNOFF_FLAGS="--release -j 8"` at
+  8cbf7a2 on the layout of c8c8294: SIGNOFF PASS, 32 checks passed with goals
+  4 of 4 and record 21 of 21, own checks failed: none, 82 minutes (runs/014).
 
 Closed for release 1.2: the register and its tests on the patched copy, the
 ECO with its spare cells and the frozen sign-off configuration, the record
