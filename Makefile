@@ -438,6 +438,17 @@ peak-signoff-layout: $(PEAK_FINAL_DEF)
 
 signoff-1.2: peak-signoff-whole peak-own-checks
 
+# The kit's extra DRC rules on the ECO GDS, as signoff-extra-rules does for release 1.1. Run it alone:
+# beside a whole sign-off it does not fit in memory.
+PEAK_EXTRA_RULES_DIR := $(PEAK)/signoff/extra_rules
+.PHONY: peak-signoff-extra-rules
+
+peak-signoff-extra-rules: $(PEAK_FINAL_GDS)
+	@mkdir -p $(PEAK_EXTRA_RULES_DIR)/config
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(PEAK_CONFIG) > $(PEAK_EXTRA_RULES_DIR)/config/$(DESIGN)_peak.toml
+	grep -qx 'extra_rules = true' $(PEAK_EXTRA_RULES_DIR)/config/$(DESIGN)_peak.toml
+	signoff run $(PEAK_EXTRA_RULES_DIR)/config/$(DESIGN)_peak.toml --only drc -D build=$(BUILD) --out $(PEAK_EXTRA_RULES_DIR)/run $(SIGNOFF_FLAGS)
+
 # `make -k -j2 signoff` rebuilds both layouts, then signs off release 1.1 and the ECO one after the
 # other, each beside its own checks, since two whole runs at once do not fit in 47 GB.
 signoff:
