@@ -256,3 +256,25 @@ sign-off and the slack and routing checks of both layouts did not end in this
 run. They passed on the same layouts and sources in the record run of
 release 1.2 (runs/014) and in runs 15 and 16. The time of a whole CI run with
 the ECO steps on an idle machine is not measured.
+
+Whole run with the ECO steps
+----------------------------
+
+The project's CI ran ``.ci/run`` on a clean checkout of bbb474b, which has
+every step of the run above, and passed in 3,358 s (56 minutes), against the
+limit of 120 minutes and the aim of 30. The CI machine gives the total only;
+the step times of that run are not on record.
+
+Synthesis, seven more times
+---------------------------
+
+The netlist that run 16 synthesized differs from release 1.1's, and the cause
+is still not known. At 58d18fa the synthesis of release 1.1's sources ran
+seven more times, each with 4 threads, into folders of its own, beside the
+extra-rules DRC of release 1.2: two side by side in the release clone, three
+side by side from the work tree, the release clone and the release clone with
+an empty HOME, and two each held to a single core, which starves its 4 threads
+as a loaded machine does. Each took about 30 s and 0.85 GB when not held to a
+core, and all seven netlists are byte for byte the netlist of release 1.1
+(144,870 cells). Neither the checkout's path, HOME nor a starved core changes
+it.

@@ -127,14 +127,14 @@ Open:
   Release 1.2).
 - **Synthesis.** One clean CI clone of 5249143 synthesized another netlist
   from the same inputs (144,479 cells), and that layout missed the SRAM clock
-  lead (0.313 ns against 0.35); five later syntheses gave the release netlist
+  lead (0.313 ns against 0.35); twelve later syntheses, from other paths, with
+  an empty HOME and on a starved core among them, gave the release netlist
   (runs/012). The cause was not found, and the ECO assumes release 1.1's
   netlist.
-- **CI time.** The steps of release 1.1 side by side took 51 and 58 minutes
-  (runs/012). A run with the ECO steps, at ca6a8ac on a loaded machine,
-  passed every flow, ECO and own-check step that ended, with the ECO flow in
-  7 minutes, and was stopped after 60 minutes when the swap filled; its time
-  on an idle machine is not measured.
+- **CI time.** CI with the ECO steps passed in 56 minutes (3,358 s) on a
+  clean checkout of bbb474b, under the limit of 120 minutes but above the aim
+  of 30 (runs/012). The steps of release 1.1 side by side took 51 and 58
+  minutes, against 77 in series.
 - **Release 1.1's open items still apply:** no density check or fill, SRAMs
   as black boxes in DRC and LVS, static IR drop without glitch power,
   144,656 synthesized cells against about 105,000 planned, and 9 of 1,112
