@@ -122,9 +122,31 @@ errors. The whole release run of release 1.1 followed run 19, with
 Its own checks included the view comparison without the 100 ps allowance for
 early arcs, which passed.
 
-Not run
--------
+The kit's extra DRC rules
+-------------------------
 
-The kit's extra DRC rules were not run on the GDS of release 1.2, because a
-run takes about three hours and the whole sign-offs came first. CI with the
-ECO steps was not timed on this machine.
+``make peak-signoff-extra-rules`` at 58d18fa ran the kit's DRC with its extra
+rules on the GDS of the ECO layout, in a run of its own, with no whole
+sign-off beside it. It reads the GDS through a copy of
+``signoff/zurna_hag_peak.toml`` with ``extra_rules`` set. The GDS is the one
+that the release run of release 1.2 signed off (its SHA-256 starts
+608f4db63b7016b3 in both reports). It passed: 862 rules, 0 markers in each of
+the nine rule decks. It took 8,456 s (141 minutes). At most five decks ran at
+once; with the sign-off's own process they held about 25 GB at the largest
+sample taken (03:19).
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8456 s
+   drc      gds/wires | 0 shapes of the database are missing from the GDS
+   drc      gds/cells | 0 cells differ between the GDS and the database
+   drc      deck | ran 862 KLayout rules; markers in .../extra_rules/run/drc
+   drc      note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   drc      note: density was not checked
+   SIGNOFF PARTIAL zurna_hag-peak (not signed off): 1 passed; not run: lock, design, ... record
+
+As for release 1.1, the SRAM macros are black boxes and density was not
+checked (the layout has no metal fill).
+
+CI with the ECO steps passed in 56 minutes on a clean checkout of bbb474b
+(runs/012).

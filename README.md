@@ -76,7 +76,7 @@ unless named, with 5% derates and 0.23 ns setup uncertainty.
 | Power | recorded | 92.6 mW over the workload window (internal 71.8, switching 20.7, leakage 0.04; clock network 24.0) | cc14472 |
 | Cell list | approved cells only, spares and ties counted | 368,633 instances, fill, ties, spares and diodes included, all approved; a planted removed cell is caught (sign-off faults) | cc14472 |
 | Routing, antennas | clean | 0 router violations, routing 6 of 6, antenna pass; own antenna check of the GDS 0 items | cc14472 |
-| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the extra rules were not run on this GDS | cc14472 |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | cc14472; extra rules 58d18fa |
 | Equivalence | layout to the patched RTL | sign-off `equiv` 6 of 6 against the patched RTL synthesized again, `rtl` 6 of 6 against the patched copy; own check of the ECO netlist equivalent in 88 s | cc14472 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.5% branches; 27 of 30 and 18 of 20 | cc14472 |
 | Scan | every chain shifts | 32 chains pass; the ten new registers are on chain 17 (838 flops) | cc14472 |
@@ -108,18 +108,21 @@ unless named, with 5% derates and 0.23 ns setup uncertainty.
   `make -k -j2 signoff-1.1 THREADS=4 SIGNOFF_FLAGS="--release -j 8"` at
   8cbf7a2 on the layout of c8c8294: SIGNOFF PASS, 32 checks passed with goals
   4 of 4 and record 21 of 21, own checks failed: none, 82 minutes (runs/014).
+- **The kit's extra DRC rules,** in a run of their own
+  (`make peak-signoff-extra-rules`) at 58d18fa on the GDS that the release
+  run signed off: 862 rules, 0 markers, SRAMs as black boxes, density not
+  run, 141 minutes (runs/014).
 
 Closed for release 1.2: the register and its tests on the patched copy, the
 ECO with its spare cells and the frozen sign-off configuration, the record
 and release runs with the own checks in the same runs (cc14472, 98935d4), the
-views at 1.2, the cause of the early clock-to-output differences of the slow
-model (aa8b1b7), the lock's die goal at release 1.1's outline, and CI with its
-steps side by side (runs/012).
+views at 1.2, the kit's extra DRC rules on the ECO's GDS (58d18fa), the cause
+of the early clock-to-output differences of the slow model (aa8b1b7), the
+lock's die goal at release 1.1's outline, and CI with its steps side by side,
+56 minutes with the ECO steps (bbb474b, runs/012).
 
 Open:
 
-- **Extra DRC rules.** The kit's extra rules were not run on the GDS of
-  release 1.2; on release 1.1's they found 0 markers (14a0a8d).
 - **Locked registers case.** The locked `registers` case passes on the
   patched RTL: its reads of 0x0028 come before any traffic, where
   `output_peak` is 0 as the unmapped address of release 1.1 reads. The change
@@ -374,6 +377,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 | `make peak-handoff`, `make peak-views`, `make peak-handoff-check` | The hand-off views of the ECO layout, their committed copies in `views/release-1.2`, and their comparison with the layout |
 | `make -k -j2 signoff` | Both layouts from a clean checkout, then the whole sign-off of release 1.1 and of release 1.2, each beside its own checks (`signoff-1.1`, `signoff-1.2` run one of them); `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
 | `make signoff-extra-rules` | The kit's DRC with its extra rules on the final GDS, in a run of its own |
+| `make peak-signoff-extra-rules` | The same on the GDS of the ECO layout of release 1.2 |
 
 `build/` holds every result and is never committed.
 
