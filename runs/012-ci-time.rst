@@ -265,6 +265,48 @@ every step of the run above, and passed in 3,358 s (56 minutes), against the
 limit of 120 minutes and the aim of 30. The CI machine gives the total only;
 the step times of that run are not on record.
 
+A clean clone of 685f8ce ran ``.ci/run`` on this machine with an empty HOME,
+with nothing else running but the last rule deck of the extra-rules DRC of
+release 1.2 on one core, for its first 23 minutes. It passed all 24 steps in
+3,982 s (66 minutes), and both layouts and the netlist came out byte for byte
+those of the release build. Its own processes held 31.1 GB at most, and the
+machine's available memory fell to 15.9 GB.
+
+.. code-block:: text
+
+   04:22:27 passed  packages in 0 s
+   04:22:27 passed  tools in 0 s
+   04:22:32 passed  merge node against release 1.0 in 5 s
+   04:22:33 passed  antenna check on its test layout in 6 s
+   04:24:15 passed  placement in 108 s
+   04:24:29 passed  floorplan check in 14 s
+   04:31:00 passed  counter saturation in 513 s
+   04:37:24 passed  flow in 789 s
+   04:37:24 passed  clock trees in 0 s
+   04:37:27 passed  reset from unknown in 3 s
+   04:37:31 passed  cell list in 7 s
+   04:37:38 passed  scan shift in 14 s
+   04:37:39 passed  TopMetal2 spacing in 15 s
+   04:38:16 passed  signoff function in 949 s
+   04:39:11 passed  equivalence in 107 s
+   04:39:47 passed  hand-off views in 143 s
+   04:42:32 passed  peak signoff function in 1205 s
+   04:42:43 passed  peak flow in 319 s
+   04:42:58 passed  peak cell list in 15 s
+   04:43:07 passed  peak scan shift in 24 s
+   04:44:32 passed  peak equivalence in 109 s
+   04:49:04 passed  signoff early in 1489 s
+   05:13:30 passed  signoff layout in 2166 s
+   05:28:48 passed  peak signoff layout in 2765 s
+   05:28:48 memory: 35.0 GB available at the start, 15.9 GB at least, 31.1 GB in CI at most
+   ci: 24 passed, 0 failed
+
+The path that sets the run's length is placement (2 minutes), flow (13),
+peak flow (5) and the ECO's layout sign-off (46), which runs beside release
+1.1's layout sign-off (36) and the early sign-off (25). The two layout
+sign-offs are most of the run; they are the steps to shorten if CI is to
+come nearer the aim of 30 minutes.
+
 Synthesis, seven more times
 ---------------------------
 

@@ -135,8 +135,9 @@ Open:
   (runs/012). The cause was not found, and the ECO assumes release 1.1's
   netlist.
 - **CI time.** CI with the ECO steps passed in 56 minutes (3,358 s) on a
-  clean checkout of bbb474b, under the limit of 120 minutes but above the aim
-  of 30 (runs/012). The steps of release 1.1 side by side took 51 and 58
+  clean checkout of bbb474b, and in 66 minutes on this machine at 685f8ce,
+  under the limit of 120 minutes but above the aim of 30; the two layout
+  sign-offs take most of it (runs/012). The steps of release 1.1 side by side took 51 and 58
   minutes, against 77 in series.
 - **Release 1.1's open items still apply:** no density check or fill, SRAMs
   as black boxes in DRC and LVS, static IR drop without glitch power,
