@@ -48,7 +48,9 @@ for you:
        clock arrival (``g_reorder[5].u_reorder.push_hit[13]``), because the
        new registers moved the mean
    * - Netlist, GDS and SPEF
-     - New files from the ECO layout
+     - New files from the ECO layout. The GDS passes the sign-off's DRC and
+       LVS (cc14472) and the kit's 862 extra DRC rules with 0 markers
+       (58d18fa), with the SRAMs as black boxes, as release 1.1's did
    * - Spare cells
      - 294 sets over the core, for fixes in the metal layers (*Zurna-HAG
        floorplan*, Spare cells)

@@ -254,8 +254,8 @@ stopped after 60 minutes. By then the ECO's layout sign-off had passed size,
 placement, grid, antenna and frozen (926 s). The function checks, the early
 sign-off and the slack and routing checks of both layouts did not end in this
 run. They passed on the same layouts and sources in the record run of
-release 1.2 (runs/014) and in runs 15 and 16. The time of a whole CI run with
-the ECO steps on an idle machine is not measured.
+release 1.2 (runs/014) and in runs 15 and 16. Whole runs with the ECO steps
+follow.
 
 Whole run with the ECO steps
 ----------------------------
