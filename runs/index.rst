@@ -22,7 +22,9 @@ reorder bound's pushed term, which killed mutant 22 (runs/011). Runs 15 and
 16 timed CI with its steps side by side (runs/012) and have no row either,
 nor has the CI run of ca6a8ac with the ECO steps, stopped after 60 minutes
 when the swap filled, nor the CI runs of bbb474b and 685f8ce, which passed in 56 and 66 minutes
-(runs/012).
+(runs/012), nor the seven syntheses of 685f8ce that all gave the release
+netlist (runs/012). The kit's extra DRC rules on the GDS of release 1.2 ran
+at 58d18fa on the layout of run 17: 862 rules, 0 markers (runs/014).
 From run 17 on, the rows are those of release 1.2, the ECO on the layout of
 release 1.1. Its figures are held to the ``zurna_hag-peak`` rows of
 ``signoff.csv``, which run 18 wrote.
