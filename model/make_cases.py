@@ -9,10 +9,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zurna_model import (  # noqa: E402
-    LONE_LATENCY, BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, Case, CaseError, TYPE_CONFIG,
+    LONE_LATENCY, BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, MAY_VANISH, Case, CaseError,
+    TYPE_CONFIG,
     COUNTERS, PACKETS, CONFIG_REPLIES, ERRORS, MASKED, TIME_FAULTS, LANE_DROPS, REORDER_DROPS,
     ID, CHAIN_ENABLE, REORDER_WINDOW, LATENESS_LIMIT, IDLE_TIMEOUT,
-    DRIFT_MIN, DEPTH_FACTOR, STATUS, SETTINGS,
+    DRIFT_MIN, DEPTH_FACTOR, STATUS, OUTPUT_PEAK, OUTPUT_STAGE_DEPTH, SETTINGS,
     counter_address, table_address, pixel_id, table_word,
 )
 
@@ -994,8 +995,111 @@ def registers():
         case.write(counter_address(chain, 0), rng.randrange(1 << 32))
     case.check_counters()
     case.quiet()
+
+    output_peak(case, rng, pixels, base + 0x1000000)
     case.finish()
     return case
+
+
+# Chain 5 is left out, because the configuration replies of the counter
+# phase still count against its input contract.
+STREAM_CHAINS = [chain for chain in range(CHAINS) if chain != 5]
+
+
+def stream(case, rng, pixels, origin, count):
+    """One hit a cycle, chain after chain, at the tile time of its cycle"""
+    for _ in range(count):
+        turn, place = divmod(case.cycle, len(STREAM_CHAINS))
+        chain = STREAM_CHAINS[place]
+        hit(case, chain, origin + case.cycle, rng.randrange(256), pixels[chain][turn % 3])
+        case.wait(1)
+    return count
+
+
+def output_peak(case, rng, pixels, base):
+    # Every hit of this phase comes alone in its cycle with no chain holding,
+    # so that the model can bound the points held from the cycles of the hits.
+    case.message("output_peak written at idle")
+    settings(case, chain_enable=0)
+    origin = base - case.cycle
+    sync_all(case, rng, origin)
+    case.trigger(base)
+    case.wait(20)
+    case.write(OUTPUT_PEAK, 0xFFFFFFFF)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    # Every cycle of a rising count is a new peak, so the write meets one.
+    case.message("output_peak written as the output stage fills")
+    case.ready(0)
+    case.hold = 100000
+    stream(case, rng, pixels, origin, 60)
+    case.write(OUTPUT_PEAK, 0x00000155)
+    case.read(OUTPUT_PEAK)
+    stream(case, rng, pixels, origin, 30)
+    case.quiet()
+
+    # read both at a steady count
+    stream(case, rng, pixels, origin, 110)
+    case.wait(40)
+    case.read_stage(STATUS)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    case.message("output_peak kept as the output stage drains")
+    case.ready(1)
+    case.drain()
+    case.read_stage(STATUS)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    # Flag every point from here on as one that may vanish, because the
+    # output stage still holds them when rst_n asserts.
+    case.message("reg_rst_n alone in mid-traffic")
+    case.ready(0)
+    case.flags = MAY_VANISH
+    sent = stream(case, rng, pixels, origin, 40)
+    case.reset_register_side()
+    case.read(OUTPUT_PEAK)
+    sent += stream(case, rng, pixels, origin, 60)
+    case.quiet()
+
+    case.message("output_peak written during a rising count")
+    sent += stream(case, rng, pixels, origin, 20)
+    case.write(OUTPUT_PEAK, 0)
+    case.read(OUTPUT_PEAK)
+    sent += stream(case, rng, pixels, origin, 20)
+    case.quiet()
+
+    # Send 30 hits beyond the output stage's depth, two on each chain, so
+    # that they wait in the reorder buffers and none is dropped.
+    case.message("output_peak with the output stage full")
+    stream(case, rng, pixels, origin, OUTPUT_STAGE_DEPTH + 30 - sent)
+    case.wait(40)
+    case.read_stage(STATUS)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    case.message("rst_n alone in mid-traffic")
+    stream(case, rng, pixels, origin, 16)
+    case.reset_core()
+    case.flags = 0
+    case.read(OUTPUT_PEAK)
+    case.read_stage(STATUS)
+    case.quiet()
+
+    # Send no sync after the reset, so that the hits are time-faulted and no
+    # chain holds.
+    case.message("output_peak after the core's reset")
+    stream(case, rng, pixels, origin, 24)
+    case.wait(40)
+    case.read(OUTPUT_PEAK)
+    case.read_stage(STATUS)
+    case.quiet()
+
+    # release the output for the final drain
+    case.ready(1)
+    case.hold = 64
 
 
 # both resets, alone, together and across register transfers

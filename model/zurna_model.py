@@ -35,10 +35,15 @@ DRIFT_MIN = 0x0018
 DRIFT_MAX = 0x001C
 DEPTH_FACTOR = 0x0020
 STATUS = 0x0024
+OUTPUT_PEAK = 0x0028
 COUNTER_BASE = 0x0100
 TABLE_BASE = 0x8000
 
 ID_VALUE = 0x5A480100
+
+# points held with the FIFO and the output registers full
+OUTPUT_STAGE_DEPTH = 516
+POINTS_HELD_MASK = 0x3FF
 
 # settings: address, name, mask, reset value
 SETTINGS = {
@@ -192,6 +197,7 @@ class Group:
         self.contended = False
         self.outside = False
         self.ideal = 0
+        self.unheld = False
 
 
 class Case:
@@ -223,6 +229,11 @@ class Case:
         self.ready_mode = 1
         self.stall_kinds = []
         self.lane_packets = []
+        self.ready_changes = [(0, 1)]
+        self.resets = []
+        self.peak_starts = []
+        self.stage_reads = []
+        self.stage_pending = []
         self.reset_state()
 
     # core reset state
@@ -235,6 +246,8 @@ class Case:
                             for counter in (LANE_DROPS, REORDER_DROPS)}
         self.epoch += 1
         self.triggers[self.epoch] = []
+        self.resets.append(self.cycle)
+        self.peak_starts.append(Version(self.cycle, self.cycle, None))
         self.depth_versions.append(Version(self.cycle, self.cycle, self.depth_settings()))
 
     def depth_settings(self):
@@ -279,6 +292,10 @@ class Case:
                 if counter in (LANE_DROPS, REORDER_DROPS):
                     raise CaseError("drop counters are read once, at the end")
                 self.counters[chain][counter] = 0
+        elif address == OUTPUT_PEAK:
+            start = Version(self.cycle, version.start_max, None)
+            self.peak_starts.append(start)
+            self.stage_pending.append(start)
         self.pending.append((address, version))
 
     def expected_read(self, address):
@@ -304,6 +321,9 @@ class Case:
 
     def read(self, address, expect=None, alternative=None, mask=WORD_MASK, limit=None):
         """Read and compare; limit is the most reg_clk cycles the access may take"""
+        if expect is None and address & 0xFFFC == OUTPUT_PEAK:
+            self.read_stage(address)
+            return
         if expect is None:
             expect = self.expected_read(address)
         if alternative is None:
@@ -313,6 +333,16 @@ class Case:
         bound = "" if limit is None else f" {limit}"
         self.emit(f"R {self.cycle} C {address:04x} {expect & WORD_MASK:08x} "
                   f"{alternative & WORD_MASK:08x} {mask:08x}{bound}")
+
+    def read_stage(self, address=OUTPUT_PEAK):
+        """Read output_peak or the points held in status, resolved once the case is complete"""
+        self.check_quiet_lanes()
+        self.queued += 1
+        window = Version(self.cycle, self.cycle + ACCESS_CYCLES * self.queued + 4, None)
+        self.stage_pending.append(window)
+        start = self.peak_starts[-1] if address & 0xFFFC == OUTPUT_PEAK else None
+        self.stage_reads.append((len(self.lines), address, start, window))
+        self.emit(f"R {self.cycle} N {address:04x}")
 
     def read_range(self, address, low, high, mask=WORD_MASK):
         self.queued += 1
@@ -338,6 +368,8 @@ class Case:
 
     def transfer_reset(self, kind, lead, nanoseconds, phase, write, address, data, expect, alternative):
         """Assert a reset in the given reg_clk cycle of a register transfer"""
+        if address & 0xFFFC == OUTPUT_PEAK:
+            raise CaseError("output_peak accessed across a reset")
         self.emit(f"R {self.cycle} T {kind} {lead} {nanoseconds} {phase} {int(write)} "
                   f"{address:04x} {data & WORD_MASK:08x} {expect & WORD_MASK:08x} "
                   f"{alternative & WORD_MASK:08x}")
@@ -360,6 +392,9 @@ class Case:
         for address, version in self.pending:
             version.start_max = min(version.start_max, self.cycle + 4)
         self.pending = []
+        for window in self.stage_pending:
+            window.start_max = min(window.start_max, self.cycle - 1)
+        self.stage_pending = []
         self.queued = 0
 
     def drain(self):
@@ -371,7 +406,7 @@ class Case:
 
     # resets
     def core_reset_model(self):
-        if self.pending:
+        if self.pending or self.stage_pending:
             raise CaseError("core reset with register accesses outstanding")
         for group in self.groups:
             if group.epoch == self.epoch:
@@ -393,6 +428,7 @@ class Case:
     # chain side
     def ready(self, mode, probability=0):
         self.ready_mode = mode
+        self.ready_changes.append((self.cycle, mode))
         self.emit(f"K {self.cycle} {mode} {probability}")
 
     def sync(self, chains, local, time):
@@ -474,6 +510,7 @@ class Case:
                 group = Group(len(self.groups), chain, self.cycle, pixel, time, fault, adc,
                               self.epoch, self.hold, self.flags, self.latency)
                 group.segment = self.stalls
+                group.unheld = self.no_chain_holds()
                 lane_packet[4] = group
                 if self.contended:
                     self.check_contended(group)
@@ -482,6 +519,12 @@ class Case:
         number = group.number if group else -1
         self.emit(f"P {self.cycle} {chain} {data:016x} {number}")
         return group
+
+    def no_chain_holds(self):
+        if any(address == CHAIN_ENABLE for address, _ in self.pending):
+            return False
+        enable = self.settings[CHAIN_ENABLE]
+        return all(not enable >> chain & 1 or self.references[chain] is None for chain in range(CHAINS))
 
     def check_contended(self, group):
         if self.settings[CHAIN_ENABLE] != 0:
@@ -665,11 +708,93 @@ class Case:
                 if group.hold < group.ideal + LANE_LATENCY:
                     raise CaseError(f"point {group.number} may leave after its hold")
 
+    # points held in the output stage
+    def stage_bounds(self):
+        """Least and most points held in the output stage at each case cycle"""
+        last = self.cycle + 1
+        points = [0] * (last + 1)
+        certain = [0] * (last + 1)
+        crowded = [False] * (last + 1)
+        packets = [0] * (last + 1)
+        for packet in self.lane_packets:
+            packets[packet[0]] += 1
+        for group in self.groups:
+            points[group.cycle] += 1
+            if group.unheld and not group.flags & MAY_DROP:
+                certain[group.cycle] += 1
+            else:
+                crowded[group.cycle] = True
+        for cycle in range(last + 1):
+            if packets[cycle] > 1:
+                crowded[cycle] = True
+
+        # A lone hit with no chain holding reaches the output stage within
+        # LANE_LATENCY cycles, as it would reach the framer. Only points sent
+        # while sp_ready is low are counted in the least bound, because the
+        # framer may take any earlier one.
+        marks = set(self.drains) | set(self.resets)
+        changes = dict(self.ready_changes)
+        least = [0] * (last + 1)
+        most = [0] * (last + 1)
+        mode = 1
+        segment_start = 0
+        low_start = 0
+        sent = 0
+        counted = [0] * (last + 2)
+        last_crowded = -1
+        for cycle in range(last + 1):
+            if cycle in marks:
+                segment_start = cycle
+                sent = 0
+            if cycle in changes:
+                mode = changes[cycle]
+                low_start = cycle
+            sent += points[cycle]
+            counted[cycle + 1] = counted[cycle] + certain[cycle]
+            if crowded[cycle]:
+                last_crowded = cycle
+            most[cycle] = min(OUTPUT_STAGE_DEPTH, sent)
+            start = max(segment_start, low_start)
+            arrived = cycle - LANE_LATENCY
+            if mode == 0 and last_crowded < start and arrived >= start:
+                least[cycle] = min(OUTPUT_STAGE_DEPTH, counted[arrived + 1] - counted[start])
+        return least, most
+
+    def resolve_stage_reads(self):
+        if not self.stage_reads:
+            return
+        least, most = self.stage_bounds()
+        last = len(least) - 1
+        for index, address, start, window in self.stage_reads:
+            first = window.start_min
+            end = min(window.start_max, last)
+            if start is None:
+                # status gives the count at the moment of the read
+                low = min(least[first:end + 1])
+                high = max(most[first:end + 1])
+                mask = POINTS_HELD_MASK
+            else:
+                # output_peak gives the largest count from its write or reset
+                # up to the cycle before the read
+                start_last = min(start.start_max, last)
+                if start_last < first:
+                    low = max(least[start_last:first])
+                else:
+                    low = min(least[start.start_min:end + 1])
+                high = max(most[start.start_min:end + 1])
+                mask = WORD_MASK
+            if low == high:
+                line = f"R {first} C {address:04x} {low:08x} {low:08x} {mask:08x}"
+            else:
+                line = f"R {first} N {address:04x} {low:08x} {high:08x} {mask:08x}"
+            self.lines[index] = line
+
     def finalize(self):
         self.check_contract()
         self.mark_contention()
         for group in self.groups:
             self.resolve(group)
+        self.resolve_stage_reads()
 
     def limit(self):
         """Watchdog in core cycles, with room for every register access and drain"""
