@@ -19,6 +19,11 @@ module depth_unit
   input  logic [23:0] drift_max,
   input  logic [14:0] depth_factor,
 
+  // epoch of the newest sync time, against which the triggers and the last
+  // released time expire (time_expired of zurna_pkg)
+  input  epoch_t now_epoch,
+  input  logic now_valid,
+
   // space points
   output logic out_valid,
   output logic [127:0] out_point,
@@ -62,14 +67,24 @@ module depth_unit
   end
 
   // last four triggers in arrival order, newest in slot 0
+  // A trigger stops counting at the edge after it expires.
   logic [TIME_BITS-1:0] trigger [TRIGGERS];
   logic [TRIGGERS-1:0] trigger_valid;
+  logic [TRIGGERS-1:0] trigger_kept;
+
+  always_comb begin
+    for (int k = 0; k < TRIGGERS; k++) begin
+      trigger_kept[k] = trigger_valid[k] & !(now_valid & time_expired(now_epoch, trigger[k]));
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       trigger_valid <= '0;
     end else if (trig_valid_port) begin
-      trigger_valid <= {trigger_valid[TRIGGERS-2:0], 1'b1};
+      trigger_valid <= {trigger_kept[TRIGGERS-2:0], 1'b1};
+    end else begin
+      trigger_valid <= trigger_kept;
     end
   end
 
@@ -247,9 +262,12 @@ module depth_unit
   end
 
   // depth stage registers and the last point released in order
+  // The last released time stops counting at the edge after it expires.
   logic point_load;
+  logic last_released_expired;
 
   assign point_load = pair_valid & pair_advance;
+  assign last_released_expired = now_valid & time_expired(now_epoch, last_released);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -263,6 +281,8 @@ module depth_unit
       if (point_load && counted && !out_of_order) begin
         last_released <= pair_hit.time_stamp;
         last_released_valid <= 1'b1;
+      end else if (last_released_expired) begin
+        last_released_valid <= 1'b0;
       end
     end
   end

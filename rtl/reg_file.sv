@@ -4,6 +4,8 @@ module reg_file
 (
   input  logic clk,
   input  logic reset_n,
+  // reset of the table request, asserted on a clk edge (zurna_hag)
+  input  logic table_reset_n,
   input  logic test_mode,
   input  logic core_request,
   input  logic core_write,
@@ -371,9 +373,13 @@ module reg_file
 
   // start a table access in the pixel's lane
   // The request stays high until the lane pulses table_done, and falls on the
-  // edge that ends that cycle.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // edge that ends that cycle. These registers form the table macros' pins
+  // in the lanes, so they take the table reset, which asserts on an edge. It
+  // releases two edges after reset_n, and a request that waited through the
+  // reset starts no earlier than three edges after reset_n, through the
+  // request synchronizer and the bridge's request register.
+  always_ff @(posedge clk or negedge table_reset_n) begin
+    if (!table_reset_n) begin
       table_request <= '0;
       access_lane <= '0;
       table_write <= 1'b0;

@@ -25,6 +25,8 @@ module reorder_buffer
   input  logic lateness_term_valid,
   input  logic [TIME_BITS-1:0] last_released,
   input  logic last_released_valid,
+  input  epoch_t now_epoch,
+  input  logic now_valid,
 
   // leaf of the merge tree
   output logic leaf_present,
@@ -322,8 +324,9 @@ module reorder_buffer
 
   // The count runs one ahead, so that it is the number of cycles since the
   // last good hit as of the next edge and meets the timeout without an adder.
-  // Whether the chain has had a good hit since reset is newest_valid, which
-  // is set by the first good hit and cleared only by reset.
+  // Whether the chain has a newest time is newest_valid, which is set by a
+  // good hit and cleared by reset and when the newest time expires, so a
+  // chain whose newest time expires stops holding at the next edge.
   always_comb begin
     if (good_insert) begin
       holding_next = chain_enable & reference_valid & (idle_timeout != '0);
@@ -347,8 +350,20 @@ module reorder_buffer
   end
 
   // newest time of the chain
+  // Each kept time (the newest time and the pushed and start terms) stops
+  // counting at the edge after it expires against the newest sync time
+  // (time_expired of zurna_pkg). A hit rebased on a sync reaches the buffer
+  // several edges after the sync, so every kept time that the sync expires
+  // has stopped counting before such a hit is compared with it.
+  logic newest_expired;
+  logic pushed_expired;
+  logic start_expired;
   logic newest_load;
   logic newest_clk;
+
+  assign newest_expired = now_valid & time_expired(now_epoch, newest);
+  assign pushed_expired = now_valid & time_expired(now_epoch, pushed_term);
+  assign start_expired = now_valid & time_expired(now_epoch, start_term);
 
   assign newest_load = good_insert & (!newest_valid | before_tree(newest, insert_hit.time_stamp));
 
@@ -364,10 +379,16 @@ module reorder_buffer
   always_ff @(posedge newest_clk or negedge reset_n) begin
     if (!reset_n) begin
       newest <= '0;
-      newest_valid <= 1'b0;
     end else begin
       newest <= insert_hit.time_stamp;
-      newest_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      newest_valid <= 1'b0;
+    end else begin
+      newest_valid <= newest_load | (newest_valid & !newest_expired);
     end
   end
 
@@ -381,8 +402,8 @@ module reorder_buffer
       pushed_term_valid <= 1'b0;
       start_term_valid <= 1'b0;
     end else begin
-      pushed_term_valid <= holding_next & (pushed_term_valid | pushed_load);
-      start_term_valid <= holding_next & (holding ? start_term_valid : last_released_valid);
+      pushed_term_valid <= holding_next & ((pushed_term_valid & !pushed_expired) | pushed_load);
+      start_term_valid <= holding_next & (holding ? start_term_valid & !start_expired : last_released_valid);
     end
   end
 

@@ -41,11 +41,14 @@ module zurna_hag
 
   logic reset_n;
   logic reg_reset_n;
+  logic table_reset_n;
 
   logic sync_valid_q;
   logic [CHAINS-1:0] sync_chains_q;
   logic [23:0] sync_local_q;
   logic [TIME_BITS-1:0] sync_time_q;
+  epoch_t now_epoch;
+  logic now_valid;
 
   logic [CHAINS-1:0] decoded_valid;
   logic [CHAINS-1:0][23:0] decoded_stamp;
@@ -121,6 +124,21 @@ module zurna_hag
     .reset_out_n(reg_reset_n)
   );
 
+  // The table macros' enable, write enable and address are formed from the
+  // registers of the chain decoders, the calibration lanes and the table
+  // request. Those registers take a reset that asserts only on a clk edge,
+  // two edges after reset_n, so that a reset never moves the macros' pins
+  // between edges. It releases two edges after reset_n, at the fourth edge
+  // after rst_n rises.
+  logic [1:0] table_reset_stage;
+
+  always_ff @(posedge clk) begin
+    table_reset_stage <= {table_reset_stage[0], reset_n};
+  end
+
+  // scan controls the reset from its port, as reset_sync does
+  assign table_reset_n = test_mode ? rst_n : table_reset_stage[1];
+
   // sync port register
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -136,11 +154,23 @@ module zurna_hag
     end
   end
 
+  // Epoch of the newest sync time, against which every kept time expires
+  // (time_expired of zurna_pkg)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      now_epoch <= '0;
+      now_valid <= 1'b0;
+    end else if (sync_valid_q) begin
+      now_epoch <= sync_time_q[TIME_BITS-1:EPOCH_LO];
+      now_valid <= 1'b1;
+    end
+  end
+
   // chain front ends
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_chain
     chain_decoder u_decoder (
       .clk(clk),
-      .reset_n(reset_n),
+      .reset_n(table_reset_n),
       .chain_valid(chain_valid[chain]),
       .chain_data(chain_data[64*chain +: 64]),
       .decoded_valid(decoded_valid[chain]),
@@ -177,7 +207,7 @@ module zurna_hag
       .LANE(lane)
     ) u_lane (
       .clk(clk),
-      .reset_n(reset_n),
+      .reset_n(table_reset_n),
       .test_mode(test_mode),
       .rebased_valid(rebased_valid[2*lane +: 2]),
       .rebased(rebased[2*lane +: 2]),
@@ -230,6 +260,8 @@ module zurna_hag
       .lateness_term_valid(lateness_term_valid),
       .last_released(last_released),
       .last_released_valid(last_released_valid),
+      .now_epoch(now_epoch),
+      .now_valid(now_valid),
       .leaf_present(leaf_present[chain]),
       .leaf_offer(leaf_offer[chain]),
       .leaf_hit(leaf_hit[chain]),
@@ -274,6 +306,8 @@ module zurna_hag
     .drift_min(settings.drift_min),
     .drift_max(settings.drift_max),
     .depth_factor(settings.depth_factor),
+    .now_epoch(now_epoch),
+    .now_valid(now_valid),
     .out_valid(point_valid),
     .out_point(point),
     .out_ready(point_ready),
@@ -327,6 +361,7 @@ module zurna_hag
   reg_file u_reg_file (
     .clk(clk),
     .reset_n(reset_n),
+    .table_reset_n(table_reset_n),
     .test_mode(test_mode),
     .core_request(core_request),
     .core_write(core_write),

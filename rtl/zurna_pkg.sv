@@ -83,4 +83,20 @@ package zurna_pkg;
     return difference[TIME_BITS-1];
   endfunction
 
+  // Times that the block keeps expire against the newest sync time, counted in
+  // epochs of 2^36 ticks: a kept time has expired when the newest sync time's
+  // epoch is 2 to 7 epochs after its own. It has then lain at least 2^36 + 1
+  // ticks behind that time, and it expires at the latest 2^37 ticks behind it,
+  // well before the order of two times breaks at 2^39.
+  localparam int EPOCH_LO = 36;
+  localparam int EPOCH_BITS = TIME_BITS - EPOCH_LO;
+
+  typedef logic [EPOCH_BITS-1:0] epoch_t;
+
+  function automatic logic time_expired(input epoch_t now, input logic [TIME_BITS-1:0] kept);
+    epoch_t gap;
+    gap = now - kept[TIME_BITS-1:EPOCH_LO];
+    return !gap[EPOCH_BITS-1] && (gap[EPOCH_BITS-2:1] != '0);
+  endfunction
+
 endpackage
