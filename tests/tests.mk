@@ -91,3 +91,66 @@ check-merge-node-equiv: $(MERGE_NODE_EQUIV_FILES)
 	echo "proof: $$proof, mutant with the bound a cycle late: $$mutant"; \
 	if [ $$proof = PASS ] && [ $$mutant = killed ]; then echo "check-merge-node-equiv: PASS"; \
 	else echo "check-merge-node-equiv: FAIL"; exit 1; fi
+
+# Table macro pins as rst_n asserts during a table write
+TABLE_RESET_DIR = $(abspath $(BUILD)/table_reset)
+TABLE_RESET_TOP := table_reset_tb
+TABLE_RESET_MODELS = $(SATURATION_MODELS)
+TABLE_RESET_JOBS ?= 4
+TABLE_RESET_DESIGN_TOP = $(filter %/zurna_hag.sv,$(RTL_FILES))
+TABLE_RESET_MUTANT = async_table_reset
+TABLE_RESET_MUTANT_DIR = $(TABLE_RESET_DIR)/$(TABLE_RESET_MUTANT)
+TABLE_RESET_MUTANT_FILES = $(patsubst $(TABLE_RESET_DESIGN_TOP),$(TABLE_RESET_MUTANT_DIR)/zurna_hag.sv,$(RTL_FILES))
+
+# The mutant clears the registers behind the table pins from reset_n again,
+# which falls with rst_n, between edges of clk.
+TABLE_RESET_SED := s/assign table_reset_n = test_mode ? rst_n : table_reset_stage\[1\];/assign table_reset_n = reset_n;/
+
+.PHONY: check-table-reset
+
+# build the testbench on a list of RTL files
+# $(call table_reset_build,FOLDER,RTL FILES)
+table_reset_build = rm -f $(1)/V$(TABLE_RESET_TOP) $(1)/run.log && \
+  verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module $(TABLE_RESET_TOP) -Mdir $(1) \
+  -j $(TABLE_RESET_JOBS) -o V$(TABLE_RESET_TOP) $(abspath $(TABLE_RESET_MODELS) $(2) tests/$(TABLE_RESET_TOP).sv) \
+  > $(1)/build.log 2>&1
+
+# The mutant builds and runs in the background while the RTL does, because
+# the build takes most of the time. The RTL's run is shown as it goes, the
+# mutant's by its first errors and its result.
+check-table-reset: $(TABLE_RESET_MODELS) $(RTL_FILES) tests/$(TABLE_RESET_TOP).sv
+	@mkdir -p $(TABLE_RESET_DIR)/rtl $(TABLE_RESET_MUTANT_DIR)
+	@sed "$(TABLE_RESET_SED)" $(TABLE_RESET_DESIGN_TOP) > $(TABLE_RESET_MUTANT_DIR)/zurna_hag.sv
+	@applied=yes; \
+	if cmp -s $(TABLE_RESET_DESIGN_TOP) $(TABLE_RESET_MUTANT_DIR)/zurna_hag.sv; then \
+	  applied=no; rm -f $(TABLE_RESET_MUTANT_DIR)/run.log; \
+	  echo "the mutation $(TABLE_RESET_MUTANT) changed nothing in $(TABLE_RESET_DESIGN_TOP)"; \
+	else \
+	  echo "table reset on the mutant $(TABLE_RESET_MUTANT), building in the background"; \
+	  ( $(call table_reset_build,$(TABLE_RESET_MUTANT_DIR),$(TABLE_RESET_MUTANT_FILES)) && \
+	    { $(TABLE_RESET_MUTANT_DIR)/V$(TABLE_RESET_TOP) > $(TABLE_RESET_MUTANT_DIR)/run.log 2>&1 || true; } ) & \
+	fi; \
+	echo "table reset on the RTL, building"; \
+	if $(call table_reset_build,$(TABLE_RESET_DIR)/rtl,$(RTL_FILES)); then \
+	  echo "table reset on the RTL, running"; \
+	  $(TABLE_RESET_DIR)/rtl/V$(TABLE_RESET_TOP) 2>&1 | tee $(TABLE_RESET_DIR)/rtl/run.log; \
+	else \
+	  echo "the RTL did not build"; tail -n 20 $(TABLE_RESET_DIR)/rtl/build.log; \
+	fi; \
+	wait; \
+	if [ $$applied = yes ]; then \
+	  echo "table reset on the mutant $(TABLE_RESET_MUTANT)"; \
+	  if [ ! -x $(TABLE_RESET_MUTANT_DIR)/V$(TABLE_RESET_TOP) ]; then \
+	    echo "the mutant did not build"; tail -n 20 $(TABLE_RESET_MUTANT_DIR)/build.log; fi; \
+	  grep -m 5 'ERROR\|%Error' $(TABLE_RESET_MUTANT_DIR)/run.log 2>/dev/null; \
+	  grep -h 'writes under rst_n\|in all\|^BENCH' $(TABLE_RESET_MUTANT_DIR)/run.log 2>/dev/null; \
+	fi; \
+	clean=FAIL; mutant=survived; \
+	log=$(TABLE_RESET_DIR)/rtl/run.log; \
+	if grep -q '^BENCH PASS' $$log 2>/dev/null && ! grep -q 'BENCH FAIL\|%Error' $$log; then clean=PASS; fi; \
+	log=$(TABLE_RESET_MUTANT_DIR)/run.log; \
+	if [ $$applied = no ]; then mutant="not applied"; \
+	elif grep -q '^BENCH FAIL\|%Error' $$log 2>/dev/null && ! grep -q '^BENCH PASS' $$log; then mutant=killed; fi; \
+	echo "RTL: $$clean, mutant $(TABLE_RESET_MUTANT): $$mutant"; \
+	if [ $$clean = PASS ] && [ "$$mutant" = killed ]; then echo "check-table-reset: PASS"; \
+	else echo "check-table-reset: FAIL"; exit 1; fi
