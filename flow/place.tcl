@@ -48,9 +48,13 @@ foreach net $reset_nets {
 global_placement -timing_driven -incremental -density $place_density -skip_io
 estimate_parasitics -placement
 repair_design
+
+# Add the spare sets, then legalize
+source $flow_dir/spares.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_spare_reach
 
 # Join the supply pins of the new buffers
 global_connect
