@@ -336,9 +336,11 @@ module cal_lane
 
   // checks
   // The count taken one bit wider never passes 3 after an update, so no hit
-  // is stored in a full queue and none is popped from an empty one.
+  // is stored in a full queue and none is popped from an empty one. The
+  // lane's reset is unknown for two edges after power-up, so the check waits
+  // for it to be known and high.
   for (genvar c = 0; c < 2; c++) begin : g_queue_check
-    queue_bound: assert property (@(posedge clk) disable iff (!reset_n)
+    queue_bound: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
       3'(queue_count[c]) + 3'(store[c]) - 3'(pop[c]) <= 3'(QUEUE));
   end
 
