@@ -156,10 +156,30 @@ Time
 Tile time is a 40-bit count that wraps. One tick of tile time is one tick of
 the chips' local timestamps. Zurna-HAG never compares two times as plain
 numbers. Time *a* is before time *b* when bit 39 of (*a* - *b*) mod 2\ :sup:`40`
-is 1, and *a* is at or before *b* otherwise. This order holds for any two times
+is 1, and *a* is at or after *b* otherwise. This order holds for any two times
 less than 2\ :sup:`39` ticks apart, so the tile time can wrap during operation.
 Every register that sets a time distance (``reorder_window``,
 ``lateness_limit``, drift limits) is at most 32 bits wide, far below that.
+
+Kept times
+~~~~~~~~~~
+
+Zurna-HAG keeps some times and compares them with later ones: each chain's
+newest hit time, the pushed and start terms of each chain's bound, the time of
+the last released point and the four triggers. Each kept time expires against
+the newest sync time, which is ``sync_time`` of the newest sync sampled since
+``rst_n``. The epoch of a time is its bits 39:36. A kept time expires when the
+epoch of the newest sync time less the epoch of the kept time, modulo 16, is 2
+to 7. It has then lain more than 2\ :sup:`36` ticks behind the newest sync
+time, and it expires at the latest when it lies 2\ :sup:`37` ticks behind it.
+An expired time stops counting within two cycles of the later of the sync that
+expires it and the moment it was kept. Before any sync, no kept time expires.
+What an expired time no longer does is given under Holding the merge, Bound,
+Out-of-order flag and Depth.
+
+The ordering rules hold as long as the tile time moves by less than
+2\ :sup:`38` ticks from one sync to the next. In operation it moves by less
+than half a rollover of the chips' timestamps (see Rebase to tile time).
 
 Chain packets
 -------------
@@ -195,9 +215,9 @@ is high. There is no back-pressure.
      - reserved
      - Ignored, but counted in the parity
 
-A packet with even parity is dropped and counted as an error. A packet of an
-invalid type is dropped and counted as an error. A configuration reply is
-dropped and counted as a configuration reply. A data packet becomes a hit.
+A packet with even parity or an invalid type is dropped and counted once as an
+error. A configuration reply is dropped and counted as a configuration reply. A
+data packet becomes a hit.
 
 The pixel ID of a hit is {chain[3:0], chip ID[1:0], channel[5:0]}, 12 bits.
 
@@ -284,26 +304,38 @@ Holding the merge
 ~~~~~~~~~~~~~~~~~
 
 A chain *holds* the merge while all of these are true: its bit of
-``chain_enable`` is set, it has had a sync since reset, it has inserted a hit
-that was not time-faulted, and fewer than ``idle_timeout`` cycles have passed
-since its last such hit. A chain that holds can still have hits in flight, so
-the others wait for it up to its bound.
+``chain_enable`` is set, it has had a sync since reset, it has a newest hit time
+that has not expired, and fewer than ``idle_timeout`` cycles have passed since
+its last hit that was not time-faulted. A chain that holds can still have hits
+in flight, so the others wait for it up to its bound.
 
 Bound
 ~~~~~
 
 Each holding chain keeps a bound. None of its later hits is expected before
-the bound. The bound is the latest of:
+the bound. The bound is the latest of these terms:
 
-- the chain's newest hit time less ``reorder_window``,
-- the time of the last hit that an arrival pushed out of the chain's full
-  buffer,
-- the newest hit time of any chain less ``lateness_limit`` (this may lag the
-  chains by a few cycles),
-- the time of the last point released to the output when the chain started to
-  hold.
+- the window term, the chain's newest hit time less ``reorder_window``, current
+  one cycle after the hit that sets the newest time is inserted,
+- the pushed term, the time of the last hit that an arrival pushed out of the
+  chain's full buffer since the chain started to hold,
+- the lateness term, the newest hit time of any chain less ``lateness_limit``,
+  current four cycles after the newest hit of any chain is inserted,
+- the start term, the time of the last point released to the output when the
+  chain started to hold.
 
-Time-faulted hits don't move the chain's newest time or its idle count.
+A chain's newest time counts for the lateness term until it expires. The
+pushed and start terms are dropped when the chain stops holding, and each of
+them when it expires (see Kept times).
+
+``lateness_limit`` is measured between sampling edges: a hit may be sampled up
+to ``lateness_limit`` ticks behind the newest hit sampled at the same edge or
+earlier.
+
+A hit that is not time-faulted becomes its chain's newest hit when its time is
+after the newest hit time, or when the chain has none (after reset, or once it
+has expired). Time-faulted hits don't move the chain's newest time or its idle
+count.
 
 Release
 ~~~~~~~
@@ -317,7 +349,10 @@ Release
 - The merge compares the chains' offers. A hit is released only when every
   other chain either holds no earlier hit or bound, or does not hold and has
   no earlier hit in its buffer. Ties go to the lower chain number.
-- Time-faulted hits sort before all others and leave at once.
+- Time-faulted hits sort before all others and leave at once, behind any hits
+  already in a merge stage. One that arrives at a full buffer is the one
+  pushed out, and is dropped if the chain's previous pushed hit is still
+  waiting.
 
 Hits that are already on their way through the merge count against later
 hits, so a hit in transit is never overtaken by a later one. Once a merge
@@ -330,8 +365,17 @@ Out-of-order flag
 
 The output stage keeps the time of the last released point that carries
 neither the time fault flag nor the out-of-order flag. A point that is not
-time-faulted and whose time is before that time gets the out-of-order flag. So
-every point without a flag leaves in time order (equal times allowed).
+time-faulted and whose time is before that time gets the out-of-order flag.
+Once the kept time has expired, the next point that is not time-faulted is not
+flagged, and its time is kept instead. So every point without a flag leaves in
+time order (equal times allowed).
+
+A hit of a holding chain is never flagged when all of these are true: it lies
+within ``reorder_window`` of its chain's newest hit, it lies within
+``lateness_limit`` of the newest hit of any chain (measured as under Bound), it
+arrives at most D places after a later hit of its chain, and it is not before
+the last point released when its chain started to hold, while that time has
+not expired.
 
 What the registers give
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,16 +384,20 @@ With ``reorder_window`` and ``lateness_limit`` at 0xFFFFFFFF, a chain's hits
 leave in time order as long as no hit arrives more than D places after a hit
 later than itself. With ``reorder_window`` at 0 and ``lateness_limit`` at 0
 (the reset values), a hit leaves as soon as it is the earliest offer in the
-merge, and hits that arrive out of order are flagged.
+merge, and hits that arrive out of order are flagged. Both hold however far the
+tile time moves, as long as it moves by less than 2\ :sup:`38` ticks from one
+sync to the next (see Kept times).
 
 Depth
 -----
 
-The output stage keeps the last four triggers. Each point that is not
-time-faulted is paired with the newest of them whose time is at or before the
-point's time. Its drift is the point's time minus the trigger time, and its
-depth is (drift x ``depth_factor``) / 256, rounded down, in 31 bits. A point
-with no such trigger gets the no-trigger flag, and drift and depth 0. A point
+The output stage keeps the last four triggers, each until it expires (see
+Kept times). Each point that is not time-faulted is paired with the newest
+unexpired trigger whose time is at or before the point's time. Its drift is the
+point's time minus the trigger time, and its depth is (*d* x
+``depth_factor``) / 256, rounded down, in 31 bits, where *d* is the drift field
+(the low 24 bits of the difference). A point with no such trigger gets the
+no-trigger flag, drift and depth 0, and never the outside-window flag. A point
 whose drift is below ``drift_min`` or above ``drift_max`` gets the
 outside-window flag, with drift and depth as computed. A time-faulted point
 gets drift and depth 0 and neither flag.
@@ -406,6 +454,8 @@ samples ``chain_valid`` to the edge at which the framer takes the point. It is
   and 2l+1 share lane l, which serves one hit a cycle, taking the two chains in
   turn when both have hits waiting);
 - in the merge, for another chain's bound or earlier hit (it is then *held*);
+- in the merge, for its own chain's bound, which follows its newest hit a cycle
+  later, so a lone hit of a holding chain takes at least 16 cycles;
 - in the merge, while other hits leave ahead of it: hits of other chains with
   earlier or equal times, earlier hits of its own chain that wait there too,
   and hits that were already in transit ahead of it in a merge stage, which it
@@ -414,8 +464,8 @@ samples ``chain_valid`` to the edge at which the framer takes the point. It is
 With ``sp_ready`` high and no chain holding, a hit that waits only in its lane
 reaches the framer within 20 cycles for any input within the contract. A hit
 that also waits in the merge reaches the framer within 20 + k cycles, where k
-is the number of points that the framer takes after the hit's 20th cycle and
-before the hit. So the output never idles while a hit older than 20 cycles is
+is the number of points that the framer takes at edge *e* + 20 or later before
+it takes the hit (*e* is the edge that samples its packet). So the output never idles while a hit older than 20 cycles is
 inside the block. When all 16 chains deliver at once, k can reach about 75.
 
 Register port
@@ -431,7 +481,9 @@ The port uses a four-phase level handshake on ``reg_clk``:
 4. Zurna-HAG lowers ``reg_ack``. The next request may start in the cycle after.
 
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must hold while ``reg_req`` is
-high. A request takes about 6 ``reg_clk`` cycles when the core is idle. A
+high. When the core is idle and the access is not to the table, ``reg_ack``
+rises within 6 rising edges of ``reg_clk`` after the edge that first samples
+``reg_req`` high, and falls within 6 after the edge that first samples it low. A
 table access waits for a cycle in which the table's lane reads no hit, so it
 can take longer while that lane is busy. An access takes the table in its
 16th waiting core cycle even if a hit is waiting. Within the input
@@ -458,27 +510,27 @@ Register map
      - Block identity and version
    * - 0x0004
      - ``chain_enable``
-     - RW
+     - RW, bits 15:0
      - 0x0000FFFF
      - Bit c enables chain c to hold the merge
    * - 0x0008
      - ``reorder_window``
-     - RW
+     - RW, bits 31:0
      - 0
      - Ticks a chain's hits may arrive behind its own newest hit
    * - 0x000C
      - ``lateness_limit``
-     - RW
+     - RW, bits 31:0
      - 0
      - Ticks a chain's hits may arrive behind the newest hit of any chain
    * - 0x0010
      - ``idle_timeout``
-     - RW
+     - RW, bits 31:0
      - 0x00000100
      - Cycles without a hit after which a chain stops holding
    * - 0x0014
      - ``reference_lifetime``
-     - RW
+     - RW, bits 31:0
      - 0x007FFC00
      - Core cycles a chain's reference stays valid
    * - 0x0018
