@@ -201,7 +201,7 @@ signoff-layout: $(FINAL_DEF)
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
 # `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
 # fails, and the failed ones are listed at the end.
-OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views merge saturation table-reset
+OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views merge saturation table-reset expiry
 .PHONY: signoff-layout signoff signoff-whole own-checks $(addprefix own-,$(OWN_CHECKS))
 
 own-floorplan:
@@ -228,6 +228,8 @@ own-saturation:
 	$(MAKE) check-counter-saturation
 own-table-reset:
 	$(MAKE) check-table-reset
+own-expiry:
+	$(MAKE) check-out-of-order-expiry
 
 own-checks: $(FINAL_DEF) $(FINAL_GDS)
 	@failed=""; for check in $(OWN_CHECKS); do \

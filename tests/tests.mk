@@ -154,3 +154,67 @@ check-table-reset: $(TABLE_RESET_MODELS) $(RTL_FILES) tests/$(TABLE_RESET_TOP).s
 	echo "RTL: $$clean, mutant $(TABLE_RESET_MUTANT): $$mutant"; \
 	if [ $$clean = PASS ] && [ "$$mutant" = killed ]; then echo "check-table-reset: PASS"; \
 	else echo "check-table-reset: FAIL"; exit 1; fi
+
+# Out-of-order flag after the tile time has moved far
+EXPIRY_DIR = $(abspath $(BUILD)/out_of_order_expiry)
+EXPIRY_TOP := out_of_order_expiry_tb
+EXPIRY_MODELS = $(SATURATION_MODELS)
+EXPIRY_JOBS ?= 4
+EXPIRY_DEPTH_UNIT = $(filter %/depth_unit.sv,$(RTL_FILES))
+EXPIRY_MUTANT = release_kept
+EXPIRY_MUTANT_DIR = $(EXPIRY_DIR)/$(EXPIRY_MUTANT)
+EXPIRY_MUTANT_FILES = $(patsubst $(EXPIRY_DEPTH_UNIT),$(EXPIRY_MUTANT_DIR)/depth_unit.sv,$(RTL_FILES))
+
+# The mutant keeps the time of the last released point from expiring.
+EXPIRY_SED := s/assign last_released_expired = now_valid & time_expired(now_epoch, last_released);/assign last_released_expired = 1'b0;/
+
+.PHONY: check-out-of-order-expiry
+
+# build the testbench on a list of RTL files
+# $(call expiry_build,FOLDER,RTL FILES)
+expiry_build = rm -f $(1)/V$(EXPIRY_TOP) $(1)/run.log && \
+  verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module $(EXPIRY_TOP) -Mdir $(1) \
+  -j $(EXPIRY_JOBS) -o V$(EXPIRY_TOP) $(abspath $(EXPIRY_MODELS) $(2) tests/$(EXPIRY_TOP).sv) \
+  > $(1)/build.log 2>&1
+
+# The mutant builds and runs in the background while the RTL does. A mutant
+# counts as killed only when its run ends in BENCH FAIL, so a mutant that
+# does not build or stops without a verdict fails the check.
+check-out-of-order-expiry: $(EXPIRY_MODELS) $(RTL_FILES) tests/$(EXPIRY_TOP).sv
+	@mkdir -p $(EXPIRY_DIR)/rtl $(EXPIRY_MUTANT_DIR)
+	@start=$$(date +%s); \
+	sed "$(EXPIRY_SED)" $(EXPIRY_DEPTH_UNIT) > $(EXPIRY_MUTANT_DIR)/depth_unit.sv; \
+	applied=yes; \
+	if cmp -s $(EXPIRY_DEPTH_UNIT) $(EXPIRY_MUTANT_DIR)/depth_unit.sv; then \
+	  applied=no; rm -f $(EXPIRY_MUTANT_DIR)/V$(EXPIRY_TOP) $(EXPIRY_MUTANT_DIR)/run.log; \
+	  echo "the mutation $(EXPIRY_MUTANT) changed nothing in $(EXPIRY_DEPTH_UNIT)"; \
+	else \
+	  echo "out-of-order expiry on the mutant $(EXPIRY_MUTANT), building in the background"; \
+	  ( $(call expiry_build,$(EXPIRY_MUTANT_DIR),$(EXPIRY_MUTANT_FILES)) && \
+	    { $(EXPIRY_MUTANT_DIR)/V$(EXPIRY_TOP) > $(EXPIRY_MUTANT_DIR)/run.log 2>&1 || true; } ) & \
+	fi; \
+	echo "out-of-order expiry on the RTL, building"; \
+	if $(call expiry_build,$(EXPIRY_DIR)/rtl,$(RTL_FILES)); then \
+	  echo "out-of-order expiry on the RTL, running"; \
+	  $(EXPIRY_DIR)/rtl/V$(EXPIRY_TOP) 2>&1 | grep -v '^- ' | tee $(EXPIRY_DIR)/rtl/run.log; \
+	else \
+	  echo "the RTL did not build"; tail -n 20 $(EXPIRY_DIR)/rtl/build.log; \
+	fi; \
+	wait; \
+	if [ $$applied = yes ]; then \
+	  echo "out-of-order expiry on the mutant $(EXPIRY_MUTANT)"; \
+	  if [ ! -x $(EXPIRY_MUTANT_DIR)/V$(EXPIRY_TOP) ]; then \
+	    echo "the mutant did not build"; tail -n 20 $(EXPIRY_MUTANT_DIR)/build.log; fi; \
+	  grep -m 5 '^ERROR\|%Error' $(EXPIRY_MUTANT_DIR)/run.log 2>/dev/null; \
+	  grep -h '^cycle .*: burst .* arrived\|points taken\|^BENCH' $(EXPIRY_MUTANT_DIR)/run.log 2>/dev/null; \
+	fi; \
+	clean=FAIL; mutant="no verdict"; \
+	log=$(EXPIRY_DIR)/rtl/run.log; \
+	if grep -q '^BENCH PASS' $$log 2>/dev/null && ! grep -q 'BENCH FAIL\|%Error' $$log; then clean=PASS; fi; \
+	log=$(EXPIRY_MUTANT_DIR)/run.log; \
+	if [ $$applied = no ]; then mutant="not applied"; \
+	elif grep -q '^BENCH PASS' $$log 2>/dev/null; then mutant=survived; \
+	elif grep -q '^BENCH FAIL' $$log 2>/dev/null; then mutant=killed; fi; \
+	echo "RTL: $$clean, mutant $(EXPIRY_MUTANT): $$mutant, $$(( $$(date +%s) - start )) s"; \
+	if [ $$clean = PASS ] && [ "$$mutant" = killed ]; then echo "check-out-of-order-expiry: PASS"; \
+	else echo "check-out-of-order-expiry: FAIL"; exit 1; fi
