@@ -1,7 +1,6 @@
 # Hand-off views for chip integration
 
-# VIEW_BUILD names the layout's build folder and VIEWS_DIR the committed copies: release 1.1 by default,
-# the release 1.2 ECO with VIEW_BUILD=$(BUILD)/peak VIEWS_DIR=views/release-1.2.
+# VIEW_BUILD names the layout's build folder and VIEWS_DIR the committed copies.
 VIEW_BUILD ?= $(BUILD)
 VIEWS_DIR ?= views
 VIEW_DEF := $(VIEW_BUILD)/final/$(DESIGN).def
