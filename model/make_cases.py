@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from zurna_model import (  # noqa: E402
     LONE_LATENCY, BURST, CHAINS, REORDER_DEPTH, TIME_MASK, IN_ORDER, MAY_DROP, MAY_VANISH, Case, CaseError,
-    TYPE_CONFIG,
+    LANE_LATENCY, TYPE_CONFIG,
     COUNTERS, PACKETS, CONFIG_REPLIES, ERRORS, MASKED, TIME_FAULTS, LANE_DROPS, REORDER_DROPS,
     ID, CHAIN_ENABLE, REORDER_WINDOW, LATENESS_LIMIT, IDLE_TIMEOUT,
     DRIFT_MIN, DEPTH_FACTOR, STATUS, OUTPUT_PEAK, OUTPUT_STAGE_DEPTH, SETTINGS,
@@ -995,111 +995,8 @@ def registers():
         case.write(counter_address(chain, 0), rng.randrange(1 << 32))
     case.check_counters()
     case.quiet()
-
-    output_peak(case, rng, pixels, base + 0x1000000)
     case.finish()
     return case
-
-
-# Chain 5 is left out, because the configuration replies of the counter
-# phase still count against its input contract.
-STREAM_CHAINS = [chain for chain in range(CHAINS) if chain != 5]
-
-
-def stream(case, rng, pixels, origin, count):
-    """One hit a cycle, chain after chain, at the tile time of its cycle"""
-    for _ in range(count):
-        turn, place = divmod(case.cycle, len(STREAM_CHAINS))
-        chain = STREAM_CHAINS[place]
-        hit(case, chain, origin + case.cycle, rng.randrange(256), pixels[chain][turn % 3])
-        case.wait(1)
-    return count
-
-
-def output_peak(case, rng, pixels, base):
-    # Every hit of this phase comes alone in its cycle with no chain holding,
-    # so that the model can bound the points held from the cycles of the hits.
-    case.message("output_peak written at idle")
-    settings(case, chain_enable=0)
-    origin = base - case.cycle
-    sync_all(case, rng, origin)
-    case.trigger(base)
-    case.wait(20)
-    case.write(OUTPUT_PEAK, 0xFFFFFFFF)
-    case.read(OUTPUT_PEAK)
-    case.quiet()
-
-    # Every cycle of a rising count is a new peak, so the write meets one.
-    case.message("output_peak written as the output stage fills")
-    case.ready(0)
-    case.hold = 100000
-    stream(case, rng, pixels, origin, 60)
-    case.write(OUTPUT_PEAK, 0x00000155)
-    case.read(OUTPUT_PEAK)
-    stream(case, rng, pixels, origin, 30)
-    case.quiet()
-
-    # read both at a steady count
-    stream(case, rng, pixels, origin, 110)
-    case.wait(40)
-    case.read_stage(STATUS)
-    case.read(OUTPUT_PEAK)
-    case.quiet()
-
-    case.message("output_peak kept as the output stage drains")
-    case.ready(1)
-    case.drain()
-    case.read_stage(STATUS)
-    case.read(OUTPUT_PEAK)
-    case.quiet()
-
-    # Flag every point from here on as one that may vanish, because the
-    # output stage still holds them when rst_n asserts.
-    case.message("reg_rst_n alone in mid-traffic")
-    case.ready(0)
-    case.flags = MAY_VANISH
-    sent = stream(case, rng, pixels, origin, 40)
-    case.reset_register_side()
-    case.read(OUTPUT_PEAK)
-    sent += stream(case, rng, pixels, origin, 60)
-    case.quiet()
-
-    case.message("output_peak written during a rising count")
-    sent += stream(case, rng, pixels, origin, 20)
-    case.write(OUTPUT_PEAK, 0)
-    case.read(OUTPUT_PEAK)
-    sent += stream(case, rng, pixels, origin, 20)
-    case.quiet()
-
-    # Send 30 hits beyond the output stage's depth, two on each chain, so
-    # that they wait in the reorder buffers and none is dropped.
-    case.message("output_peak with the output stage full")
-    stream(case, rng, pixels, origin, OUTPUT_STAGE_DEPTH + 30 - sent)
-    case.wait(40)
-    case.read_stage(STATUS)
-    case.read(OUTPUT_PEAK)
-    case.quiet()
-
-    case.message("rst_n alone in mid-traffic")
-    stream(case, rng, pixels, origin, 16)
-    case.reset_core()
-    case.flags = 0
-    case.read(OUTPUT_PEAK)
-    case.read_stage(STATUS)
-    case.quiet()
-
-    # Send no sync after the reset, so that the hits are time-faulted and no
-    # chain holds.
-    case.message("output_peak after the core's reset")
-    stream(case, rng, pixels, origin, 24)
-    case.wait(40)
-    case.read(OUTPUT_PEAK)
-    case.read_stage(STATUS)
-    case.quiet()
-
-    # release the output for the final drain
-    case.ready(1)
-    case.hold = 64
 
 
 # both resets, alone, together and across register transfers
@@ -1344,10 +1241,335 @@ def merge_floors(case, rng, pixels, time):
     case.hold = hold
     settings(case, idle_timeout=0x100, chain_enable=ALL_CHAINS)
 
-def check_within_contract(case, chains):
-    """Refuse a case in which one of the chains breaks the input contract"""
+
+# Kept times. The leaders send every JUMP_PERIOD cycles at the tile time plus
+# JUMP_LEAD, and the followers half a period and as many ticks later, so that
+# both groups hold and their hits wait about two periods for the bounds. Each
+# jump syncs every chain at a tile time more than 2^37 ticks ahead, which
+# expires every time kept before it.
+LEADERS = range(0, 7)
+FOLLOWERS = range(7, 14)
+LONE_CHAIN = 15
+JUMP_PERIOD = 16
+JUMP_LEAD = 100
+JUMP_CYCLES = 400
+JUMP_TAIL = 4
+
+# chain_enable of the phases
+HOLDING_CHAINS = 0x7FFF
+LEADERS_ONLY = 0x007F
+
+# With lateness_limit 10, a hit of the traffic leaves once the next hit of its
+# own group, a period later, moves the lateness term past it, which is current
+# four cycles after that hit. Add the lane's bound and a cycle for each hit of
+# both groups that can leave ahead of it.
+LATENESS_LAG = 4
+JUMP_WAIT = JUMP_PERIOD + LATENESS_LAG + LANE_LATENCY + len(LEADERS) + len(FOLLOWERS)
+
+
+class Jumps:
+    """Leaders and followers sending in turn while the tile time jumps ahead"""
+
+    def __init__(self, case, rng, pixels, start):
+        self.case = case
+        self.rng = rng
+        self.pixels = pixels
+        self.origin = start - case.cycle
+        self.local = rng.randrange(1 << 24) - case.cycle
+        self.newest = None
+        self.sent = 0
+        case.sync(ALL_CHAINS, self.local + case.cycle, start)
+        case.wait(1)
+
+    def tile(self):
+        return (self.origin + self.case.cycle) & TIME_MASK
+
+    def jump(self, distance):
+        """Sync every chain at a tile time distance ticks ahead, with the local time its chips read then"""
+        self.case.message(f"tile time jumps {distance:#x} ticks")
+        self.origin += distance
+        self.local += distance
+        self.case.sync(ALL_CHAINS, self.local + self.case.cycle, self.origin + self.case.cycle)
+        self.case.wait(1)
+
+    def send(self, chains, time):
+        for chain in chains:
+            choices = self.pixels[chain]
+            hit(self.case, chain, time, self.rng.randrange(256), choices[self.sent % len(choices)])
+        self.sent += 1
+
+    def lead(self):
+        self.newest = self.tile() + JUMP_LEAD
+        self.send(LEADERS, self.newest)
+
+    def period(self, leaders=True, lone=False):
+        if leaders:
+            self.lead()
+        self.case.wait(4)
+        if lone:
+            self.send([LONE_CHAIN], self.newest + 4)
+        self.case.wait(4)
+        self.send(FOLLOWERS, self.tile() + JUMP_LEAD)
+        self.case.wait(JUMP_PERIOD - 8)
+
+    def run(self, cycles, leaders=True):
+        for _ in range(cycles // JUMP_PERIOD):
+            self.period(leaders)
+
+    def probe_window(self):
+        """Followers 3 ticks before the leaders' newest hit, then the leaders 6 ticks before it"""
+        self.case.message("followers and leaders behind the leaders' newest hit")
+        self.lead()
+        self.case.wait(8)
+        self.send(FOLLOWERS, self.newest - 3)
+        self.case.wait(4)
+        self.send(LEADERS, self.newest - 6)
+        self.case.wait(4)
+        self.run(JUMP_TAIL * JUMP_PERIOD)
+
+    def probe_lateness(self):
+        """Leaders 5 ticks after their newest hit, then 2"""
+        self.case.message("leaders 5 and 2 ticks after their newest hit")
+        self.lead()
+        self.case.wait(2)
+        self.send(LEADERS, self.newest + 5)
+        self.case.wait(4)
+        self.send(LEADERS, self.newest + 2)
+        self.case.wait(2)
+        self.send(FOLLOWERS, self.tile() + JUMP_LEAD)
+        self.case.wait(JUMP_PERIOD - 8)
+        self.run(JUMP_TAIL * JUMP_PERIOD)
+
+    def release(self):
+        """Let every chain stop holding, so that the last hits leave"""
+        settings(self.case, chain_enable=0)
+        self.case.flags = 0
+
+
+def jumps_begin(case, text):
+    """Start a phase from a core reset, so that no point has left yet"""
+    case.drain()
+    case.wait(100)
+    case.message(text)
+    case.reset_core()
+    case.flags = IN_ORDER
+    case.latency = (0, 0)
+
+
+def small_jump(rng):
+    return (1 << 37) + rng.randrange(1 << 16, 1 << 20)
+
+
+def jumps_start_term(case, rng, pixels, start):
+    """The leaders' and followers' start term is a lone hit left behind by four jumps"""
+    jumps_begin(case, "start term left behind by four jumps of the tile time")
+    settings(case, reorder_window=20, lateness_limit=0xFFFFFFFF, idle_timeout=6000,
+             chain_enable=HOLDING_CHAINS)
+    jumps = Jumps(case, rng, pixels, start)
+
+    # let a lone hit leave before the groups start to hold
+    jumps.send([LONE_CHAIN], start)
+    case.wait(40)
+
+    jumps.run(JUMP_CYCLES)
+    for _ in range(4):
+        jumps.jump(small_jump(rng))
+        jumps.run(JUMP_CYCLES)
+    jumps.probe_window()
+    jumps.release()
+
+
+def jumps_quiet_chain(case, rng, pixels, start):
+    """A chain that never holds sends one hit, and its newest time is left behind by four jumps"""
+    jumps_begin(case, "newest time of a quiet chain left behind by four jumps of the tile time")
+    settings(case, reorder_window=20, lateness_limit=0xFFFFFFFF, idle_timeout=6000,
+             chain_enable=HOLDING_CHAINS)
+    jumps = Jumps(case, rng, pixels, start)
+    jumps.run(JUMP_CYCLES)
+
+    # send one hit on a chain that never holds
+    jumps.period(lone=True)
+
+    for _ in range(4):
+        jumps.jump(small_jump(rng))
+        jumps.run(JUMP_CYCLES)
+    jumps.probe_window()
+    jumps.release()
+
+
+def jumps_resuming_chain(case, rng, pixels, start):
+    """The leaders stay silent through four jumps and then send again"""
+    jumps_begin(case, "newest time of chains silent through four jumps of the tile time")
+    settings(case, reorder_window=20, lateness_limit=0xFFFFFFFF, idle_timeout=1500,
+             chain_enable=HOLDING_CHAINS)
+    jumps = Jumps(case, rng, pixels, start)
+    jumps.run(JUMP_CYCLES)
+    # keep the leaders silent for longer than idle_timeout
+    for _ in range(4):
+        jumps.jump(small_jump(rng))
+        jumps.run(JUMP_CYCLES, leaders=False)
+    case.message("leaders send again")
+    jumps.run(JUMP_CYCLES // 2)
+    jumps.probe_window()
+    jumps.release()
+
+
+def jumps_pushed_term(case, rng, pixels, start):
+    """The leaders' pushed term is left behind by five jumps"""
+    jumps_begin(case, "pushed term left behind by five jumps of the tile time")
+    settings(case, reorder_window=20, lateness_limit=10, idle_timeout=6000, chain_enable=LEADERS_ONLY)
+    jumps = Jumps(case, rng, pixels, start)
+
+    # fill the leaders' buffers, then push out a hit at the followers' time
+    jumps.send(FOLLOWERS, start)
+    case.wait(1)
+    for offset in range(4, 8):
+        jumps.send(LEADERS, start + offset)
+        case.wait(1)
+    jumps.send(LEADERS, start)
+    case.wait(JUMP_PERIOD)
+
+    # The followers go first, because a leader's hit that meets its full
+    # buffer before the bound has moved would push out a second hit while
+    # the first still waits, and that one is dropped.
+    jumps.period(leaders=False)
+    jumps.run(JUMP_CYCLES)
+
+    # A pushed term that still counted would stall the merge at the jump
+    # that takes it 2^39 ticks behind, so bound the latency after each jump.
+    for _ in range(5):
+        jumps.send(FOLLOWERS, jumps.newest + 30)
+        case.wait(JUMP_PERIOD // 2)
+        jumps.jump((1 << 37) + (1 << 35))
+        case.latency = (LONE_LATENCY, JUMP_WAIT)
+        jumps.run(JUMP_CYCLES)
+        case.latency = (0, 0)
+    jumps.probe_lateness()
+    jumps.release()
+
+
+# The stream leaves chain 5 out, so that 15 chains take turns and the 30 hits
+# sent past the output stage's depth are two on each.
+STREAM_CHAINS = [chain for chain in range(CHAINS) if chain != 5]
+
+
+def stream(case, rng, pixels, origin, count):
+    """One hit a cycle, chain after chain, at the tile time of its cycle"""
+    for _ in range(count):
+        turn, place = divmod(case.cycle, len(STREAM_CHAINS))
+        chain = STREAM_CHAINS[place]
+        hit(case, chain, origin + case.cycle, rng.randrange(256), pixels[chain][turn % 3])
+        case.wait(1)
+    return count
+
+
+def output_peak(case, rng, pixels, base):
+    """Peak of the output stage as it fills, drains and meets both resets"""
+    # start from the reset settings with nothing held
+    case.drain()
+    case.wait(100)
+    case.reset_core()
+    case.flags = 0
+    case.latency = (0, 0)
+
+    # Every hit of this phase comes alone in its cycle with no chain holding,
+    # so that the model can bound the points held from the cycles of the hits.
+    case.message("output_peak written at idle")
+    settings(case, chain_enable=0)
+    origin = base - case.cycle
+    sync_all(case, rng, origin)
+    case.trigger(base)
+    case.wait(20)
+    case.write(OUTPUT_PEAK, 0xFFFFFFFF)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    # Every cycle of a rising count is a new peak, so the write meets one.
+    case.message("output_peak written as the output stage fills")
+    case.ready(0)
+    case.hold = 100000
+    stream(case, rng, pixels, origin, 60)
+    case.write(OUTPUT_PEAK, 0x00000155)
+    case.read(OUTPUT_PEAK)
+    stream(case, rng, pixels, origin, 30)
+    case.quiet()
+
+    # read both at a steady count
+    stream(case, rng, pixels, origin, 110)
+    case.wait(40)
+    case.read_stage(STATUS)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    case.message("output_peak kept as the output stage drains")
+    case.ready(1)
+    case.drain()
+    case.read_stage(STATUS)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    # Flag every point from here on as one that may vanish, because the
+    # output stage still holds them when rst_n asserts.
+    case.message("reg_rst_n alone in mid-traffic")
+    case.ready(0)
+    case.flags = MAY_VANISH
+    sent = stream(case, rng, pixels, origin, 40)
+    case.reset_register_side()
+    case.read(OUTPUT_PEAK)
+    sent += stream(case, rng, pixels, origin, 60)
+    case.quiet()
+
+    case.message("output_peak written during a rising count")
+    sent += stream(case, rng, pixels, origin, 20)
+    case.write(OUTPUT_PEAK, 0)
+    case.read(OUTPUT_PEAK)
+    sent += stream(case, rng, pixels, origin, 20)
+    case.quiet()
+
+    # Send 30 hits beyond the output stage's depth, two on each chain, so
+    # that they wait in the reorder buffers and none is dropped.
+    case.message("output_peak with the output stage full")
+    stream(case, rng, pixels, origin, OUTPUT_STAGE_DEPTH + 30 - sent)
+    case.wait(40)
+    case.read_stage(STATUS)
+    case.read(OUTPUT_PEAK)
+    case.quiet()
+
+    case.message("rst_n alone in mid-traffic")
+    stream(case, rng, pixels, origin, 16)
+    case.reset_core()
+    case.flags = 0
+    case.read(OUTPUT_PEAK)
+    case.read_stage(STATUS)
+    case.quiet()
+
+    # Send no sync after the reset, so that the hits are time-faulted and no
+    # chain holds.
+    case.message("output_peak after the core's reset")
+    stream(case, rng, pixels, origin, 24)
+    case.wait(40)
+    case.read(OUTPUT_PEAK)
+    case.read_stage(STATUS)
+    case.quiet()
+
+    # release the output for the final drain
+    case.ready(1)
+    case.hold = 64
+
+
+def count_before_resets(case):
+    """Check the counters and count the drops of the traffic so far, before core resets clear them"""
+    case.message("counters before the core resets")
+    case.check_counters()
+    for chain in range(CHAINS):
+        case.clear_drops(chain)
+    case.quiet()
+
+
+def check_within_contract(case, chains, first=0):
+    """Refuse a case in which one of the chains breaks the input contract from point first on"""
     case.check_contract()
-    for group in case.groups:
+    for group in case.groups[first:]:
         if group.chain in chains and group.outside:
             raise CaseError(f"point {group.number} of chain {group.chain} outside the input contract")
 
@@ -1416,6 +1638,13 @@ def limits():
 
     time = compare_ladder(case, rng, pixels, base)
     push_ladder(case, rng, pixels, time)
+    case.drain()
+
+    count_before_resets(case)
+    output_peak(case, rng, pixels, 0x0000_7700_0000)
+    jumps_start_term(case, rng, pixels, 0x38_0000_0000)
+    jumps_quiet_chain(case, rng, pixels, 0xC8_0000_0000)
+    jumps_resuming_chain(case, rng, pixels, 0x68_0000_0000)
 
     check_within_contract(case, range(CHAINS))
     case.finish()
@@ -1773,12 +2002,20 @@ def counters():
     case.drain()
     case.quiet()
 
-    # The plan must agree with the model, which gives the exact final reads.
+    # The plan must agree with the model, which gives the exact counter reads.
     for chain in phases:
         for counter in range(TIME_FAULTS + 1):
             if plan.count(chain, counter, length, length) != case.counters[chain][counter]:
                 raise CaseError(f"planned counter {counter} of chain {chain} differs from the model")
     check_within_contract(case, phases)
+
+    count_before_resets(case)
+
+    # keep the masked pixels out
+    unmasked = [choices[:4] for choices in pixels]
+    first = len(case.groups)
+    jumps_pushed_term(case, rng, unmasked, 0x98_0000_0000)
+    check_within_contract(case, range(CHAINS), first)
     case.finish()
     return case
 

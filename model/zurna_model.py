@@ -72,6 +72,14 @@ STALL_CYCLES = 20000
 # a trigger sampled this close to a point leaving the merge may or may not be used
 TRIGGER_SLACK = 2
 
+# A kept time expires when the epoch (bits 39:36) of the newest sync time is
+# EXPIRY_GAPS after its own, and stops counting within EXPIRY_CYCLES of the
+# later of that sync and the moment it was kept.
+EPOCH_SHIFT = 36
+EPOCHS = 16
+EXPIRY_GAPS = range(2, 8)
+EXPIRY_CYCLES = 2
+
 # earliest edge after the packet at which a hit can leave the merge
 MERGE_LEAVE = 8
 
@@ -99,6 +107,11 @@ class CaseError(Exception):
 
 def time_before(a, b):
     return (((a - b) & TIME_MASK) >> 39) & 1 == 1
+
+
+def expires(now, kept):
+    """Whether a newest sync time of now expires a kept time"""
+    return ((now >> EPOCH_SHIFT) - (kept >> EPOCH_SHIFT)) % EPOCHS in EXPIRY_GAPS
 
 
 def near(a, b):
@@ -223,6 +236,7 @@ class Case:
         self.depth_versions = []
         self.epoch = 0
         self.triggers = {}
+        self.syncs = {}
         self.drains = []
         self.contended = False
         self.section = ""
@@ -241,11 +255,13 @@ class Case:
         self.settings = {address: entry[2] for address, entry in SETTINGS.items()}
         self.references = [None] * CHAINS
         self.newest = [None] * CHAINS
+        self.newest_cycles = [None] * CHAINS
         self.counters = [[0] * COUNTERS for _ in range(CHAINS)]
         self.drops_known = {(chain, counter) for chain in range(CHAINS)
                             for counter in (LANE_DROPS, REORDER_DROPS)}
         self.epoch += 1
         self.triggers[self.epoch] = []
+        self.syncs[self.epoch] = []
         self.resets.append(self.cycle)
         self.peak_starts.append(Version(self.cycle, self.cycle, None))
         self.depth_versions.append(Version(self.cycle, self.cycle, self.depth_settings()))
@@ -353,6 +369,10 @@ class Case:
             self.queued += 1
             self.emit(f"R {self.cycle} A {counter_address(chain, counter):04x} {chain}")
 
+    def drops_cleared(self, chain):
+        """Whether both drop counters of the chain were read and cleared after its last packet"""
+        return {(chain, LANE_DROPS), (chain, REORDER_DROPS)} <= self.drops_known
+
     def clear_drops(self, chain, counters=(LANE_DROPS, REORDER_DROPS)):
         """Add drop counters to the chain's drops, then clear them"""
         for counter in counters:
@@ -410,7 +430,8 @@ class Case:
             raise CaseError("core reset with register accesses outstanding")
         for group in self.groups:
             if group.epoch == self.epoch:
-                if group.flags & MAY_DROP:
+                # The reset clears the drop counters, so droppable hits need their drops read first.
+                if group.flags & MAY_DROP and not self.drops_cleared(group.chain):
                     raise CaseError("droppable hits before a core reset")
                 if group.cycle >= self.cycle - 64:
                     group.flags |= MAY_VANISH
@@ -436,6 +457,28 @@ class Case:
         for chain in range(CHAINS):
             if chains >> chain & 1:
                 self.references[chain] = (local & 0xFFFFFF, time & TIME_MASK, self.cycle, self.stalls)
+        self.syncs[self.epoch].append((self.cycle, time & TIME_MASK))
+
+    def expired(self, epoch, time, kept_first, kept_last, first, last):
+        """Whether a time kept in cycles kept_first to kept_last has stopped counting
+
+        Gives True when it has surely stopped by cycle first, False when it
+        surely still counts at cycle last, and None when either may hold."""
+        syncs = self.syncs[epoch]
+        surely = False
+        maybe = False
+        for index, (cycle, now) in enumerate(syncs):
+            # only a sync that is still the newest when the time is kept, or a later one
+            if index + 1 < len(syncs) and syncs[index + 1][0] <= kept_first:
+                continue
+            if cycle > last or not expires(now, time):
+                continue
+            maybe = True
+            if max(cycle, kept_last) + EXPIRY_CYCLES <= first:
+                surely = True
+        if surely:
+            return True
+        return None if maybe else False
 
     def trigger(self, time):
         self.emit(f"T {self.cycle} {time & TIME_MASK:010x}")
@@ -497,10 +540,7 @@ class Case:
             if fault:
                 counters[TIME_FAULTS] += 1
             else:
-                for other in self.newest:
-                    if other is not None and not near(time, other):
-                        raise CaseError(f"hit time {time:010x} too far from a newest time {other:010x}")
-                self.newest[chain] = time
+                self.take_newest(chain, time)
             if self.current_word(pixel) >> 24 & 1:
                 counters[MASKED] += 1
             else:
@@ -519,6 +559,30 @@ class Case:
         number = group.number if group else -1
         self.emit(f"P {self.cycle} {chain} {data:016x} {number}")
         return group
+
+    def newest_expired(self, chain):
+        # A hit is kept as the newest time after its lane, so allow the lane's latency.
+        kept = self.newest_cycles[chain]
+        return self.expired(self.epoch, self.newest[chain], kept, kept + LANE_LATENCY,
+                            self.cycle, self.cycle + LANE_LATENCY)
+
+    def take_newest(self, chain, time):
+        """Check a hit against the newest times that still count, and make it its chain's newest if it is"""
+        for other in range(CHAINS):
+            newest = self.newest[other]
+            if newest is None or self.newest_expired(other) is True:
+                continue
+            if not near(time, newest):
+                raise CaseError(f"hit time {time:010x} too far from a newest time {newest:010x}")
+        newest = self.newest[chain]
+        if newest is not None and not time_before(newest, time):
+            expired = self.newest_expired(chain)
+            if expired is None:
+                raise CaseError(f"newest time of chain {chain} may or may not have expired at a hit")
+            if not expired:
+                return
+        self.newest[chain] = time
+        self.newest_cycles[chain] = self.cycle
 
     def no_chain_holds(self):
         if any(address == CHAIN_ENABLE for address, _ in self.pending):
@@ -603,26 +667,37 @@ class Case:
                 continue
             for count in range(first_count, last_count + 1):
                 history = triggers[max(0, count - 4):count]
-                paired = None
-                for _, time in reversed(history):
-                    if not near(group.time, time):
-                        raise CaseError(f"trigger {time:010x} too far from point {group.time:010x}")
-                    if not time_before(group.time, time):
-                        paired = time
-                        break
-                for factor, drift_min, drift_max in depth_sets:
-                    if paired is None:
-                        values.add(point_word(group.time, group.pixel, charge, no_trigger=1,
-                                              saturated=saturated))
-                        continue
-                    drift = (group.time - paired) & TIME_MASK
-                    if drift >= 1 << 24:
-                        raise CaseError(f"drift {drift:x} of pixel {group.pixel:03x} beyond 24 bits")
-                    depth = (drift * factor) >> 8
-                    outside = int(drift < drift_min or drift > drift_max)
-                    values.add(point_word(group.time, group.pixel, charge, drift, depth,
-                                          outside=outside, saturated=saturated))
+                for paired in self.pairings(group, history, leave_first, leave_last):
+                    for factor, drift_min, drift_max in depth_sets:
+                        if paired is None:
+                            values.add(point_word(group.time, group.pixel, charge, no_trigger=1,
+                                                  saturated=saturated))
+                            continue
+                        drift = (group.time - paired) & TIME_MASK
+                        if drift >= 1 << 24:
+                            raise CaseError(f"drift {drift:x} of pixel {group.pixel:03x} beyond 24 bits")
+                        depth = (drift * factor) >> 8
+                        outside = int(drift < drift_min or drift > drift_max)
+                        values.add(point_word(group.time, group.pixel, charge, drift, depth,
+                                              outside=outside, saturated=saturated))
         group.values = sorted(values)
+
+    def pairings(self, group, history, leave_first, leave_last):
+        """Trigger times a point may pair with, None for no trigger, given the triggers kept"""
+        choices = set()
+        for cycle, time in reversed(history):
+            expired = self.expired(group.epoch, time, cycle, cycle, leave_first, leave_last)
+            if expired is True:
+                continue
+            if not near(group.time, time):
+                raise CaseError(f"trigger {time:010x} too far from point {group.time:010x}")
+            if time_before(group.time, time):
+                continue
+            choices.add(time)
+            if expired is False:
+                return choices
+        choices.add(None)
+        return choices
 
     # waits at the merge
     def lane_arrivals(self):
