@@ -172,3 +172,30 @@ proc report_clock_tree {} {
     }
   }
 }
+
+# List the buffered clock nets
+# Only nets ahead of the clock gates qualify, so that a macro never sees a gated clock.
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend found [list $net $driver $loads]
+    }
+  }
+  return $found
+}

@@ -99,33 +99,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $tree_fanout -max_skew $clock_max_skew
 
-# List the buffered clock nets
-# Only nets ahead of the clock gates qualify, so that a macro never sees a gated clock.
-proc tree_nets {root} {
-  set nets [list $root]
-  set found {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      incr loads
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend nets [[[$iterm getInst] findITerm X] getNet]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend found [list $net $driver $loads]
-    }
-  }
-  return $found
-}
-
 # Place a cell beside a macro pin, outside the halo
 proc beside_pin {inst iterms master} {
   set box [$inst getBBox]

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %d instances, %d flops counted as %s" [llength [$block getInsts]] $flop_count $scan_master]
 puts [format "floorplan: cell area %.0f um2 with scan, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core at the target utilization, portrait
+# Size the core at the target utilization, portrait, and take the frozen size where there is one
 set cell_site [[$db findMaster $scan_master] getSite]
 set site_width [expr {[$cell_site getWidth] / double($dbu)}]
 set row_height [expr {[$cell_site getHeight] / double($dbu)}]
@@ -40,6 +40,10 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+puts [format "floorplan: core at %.0f%% utilization %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \

@@ -93,6 +93,8 @@ proc run_hook {step} {
 set site CoreSite
 set utilization 0.62
 set aspect_ratio 1.5
+# The outline of release 1.1 is frozen with its RTL: later netlists are placed in the same core.
+set core_size {2071.20 3107.16}
 set core_margin 30.24
 set macro_halo 20.0
 set fifo_channel_min 80.0
@@ -130,6 +132,12 @@ set macro_clock_buffer sg13g2_buf_4
 set macro_feed_delay 0.12
 set macro_feed_per_um 0.0002
 set macro_feed_tries 6
+# Placement estimates put a feed up to 0.12 ns off its lead, so global route moves any feed that
+# the routes take outside this window. Global route reads the late arrivals of both corners, which
+# put a lead up to 0.03 ns above the midpoint of early and late that the clock check reads, so the
+# window is kept 0.05 ns inside the 0.35 to 0.55 ns one.
+set macro_lead_window {0.40 0.50}
+set macro_feed_reach 400.0
 
 # Timing repair
 # Estimates and the router's extraction use the kit's nominal rules, and sign-off adds 12% of

@@ -1,3 +1,6 @@
+# Sign-off of the release 1.2 ECO. It runs at commit 98935d4 with that commit's Makefile (make
+# signoff-1.2), on the ECO layout that make peak-flow builds there. Later sources already hold the
+# ECO's patches, so it no longer runs on them.
 include = "signoff/zurna_hag.limits.toml"
 name = "zurna_hag-peak"
 design = "$build/peak/src/design.json"
