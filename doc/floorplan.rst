@@ -6,17 +6,19 @@ inputs on the long west edge and the data flowing east: the input strip, the
 column of eight calibration tables, the reorder field, and the merge and FIFO
 region. The layout scripts in ``flow/`` derive the outline, every region and
 the macro places from the synthesized netlist, so ``make floorplan`` gives a
-new floorplan after each synthesis. The figures on this page are those of the
-runs named beside them: the outline and regions are those of release 1.1,
-derived from the netlist of commit 9647159, which froze the RTL of the
-release, and the final layout keeps them. Release 1.0 had an outline of
-2263.20 x 3364.20 um (7,613,857 um2) from commit 6eba49e.
+new floorplan after each synthesis. The outline is the exception: it was
+derived from the netlist of commit 9647159, which froze the RTL of release
+1.1, and every later release is placed in it (``core_size`` in
+``flow/settings.tcl``). The other figures on this page are those of the runs
+named beside them. Release 1.0 had an outline of 2263.20 x 3364.20 um
+(7,613,857 um2) from commit 6eba49e.
 
 Outline
 -------
 
-The core holds the standard cells and the twelve macros at 62% utilization,
-which counts cells and macros over the core area, as sign-off does. Every flop
+The core was sized to hold the standard cells and the twelve macros of
+release 1.1 at 62% utilization, which counts cells and macros over the core
+area, as sign-off does. Every flop
 is counted as the scan flop ``sg13g2_sdfrbpq_1`` (63.50 um2), which replaces
 ``sg13g2_dfrbpq_1`` (48.99 um2) in the scan step. The core is 1.5 times as
 tall as it is wide.
@@ -46,6 +48,11 @@ and Metal1 to Metal5 tracks (0.48 um in x, 0.42 um in y), so the rows and
 tracks start on the cells' grid. The 20 um macro halos lie in the remaining
 38%, and the cells fill the area outside the macros and halos to 56.8%. The
 specification holds the die to this outline from the RTL freeze on.
+
+The netlist of release 1.3 (commit 30ff31d) has 145,458 instances and 25,782
+flops, 2,760,786 um2 of cells with scan flops, so the same core holds it at
+62.2%. Sized at 62% it would have been 2074.08 x 3110.94 um, which the
+frozen outline overrides.
 
 Regions
 -------
@@ -238,10 +245,10 @@ flops get a buffer tree of groups of at most 8 loads, built by location.
 Spare cells
 -----------
 
-Release 1.2 carries spare cells, so that a later fix can be made in the metal
-layers alone. Release 1.1 has none. The ECO stage of release 1.2
-(``flow/peak.tcl``) places them after the new logic, with every cell of
-release 1.1 locked. Each set holds the cells that the usual late fixes need.
+The layout carries spare cells, so that a later fix can be made in the metal
+layers alone. ``flow/spares.tcl`` places them in the placement stage, after
+placement repair and before legalization (releases 1.2 and later; release 1.1
+has none). Each set holds the cells that the usual late fixes need.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +280,9 @@ release 1.1 locked. Each set holds the cells that the usual late fixes need.
 
 A set stands at each point of a square grid of 150 um over the core. A point
 that falls on a macro or its halo moves to the nearest side of it, so that the
-logic in the channels between macros keeps a set near it. The layout of
-release 1.2 holds 294 sets, 2,940 spare cells and 882 tie cells (3,822 cells),
-which is 1% of the instances.
+logic in the channels between macros keeps a set near it. The layout holds
+294 sets, 2,940 spare cells and 882 tie cells (3,822 cells), which is 1% of
+the instances.
 
 A fix wired to a spare must stay short, because the spare is a weak cell. The
 wire to a spare and back adds about 0.2 fF a micron on Metal2 and Metal3, and
@@ -285,19 +292,21 @@ therefore have a spare set within 250 um (x plus y). Each leg of the detour
 then adds at most 50 fF and 0.22 ns, so a fix through a spare costs its path
 under 0.45 ns, about 6% of the clock period. The grid puts every point within
 150 um of a grid point, and the sets that move off the macros and are then
-legalized into full rows lie farther. On the ECO layout every scan register
-lies within 230.6 um of a spare flop (commit 66b2063, ``peak:`` line of the
-ECO stage's log).
+legalized into full rows lie farther. On the layout of release 1.3 every scan
+register lies within 153.8 um of a spare flop (commit 30ff31d, ``spares:``
+line of the placement log).
 
 Every input of a spare is tied low, and every output is left open. A spare
 flop therefore sits in reset with its clock pin held low, so it loads no clock
 tree and its output is 0. It is a plain ``sg13g2_dfrbpq_1`` on no scan chain,
 because a spare scan flop would be a flop that the chains do not reach. A fix
 that uses it connects ``CLK`` to a leaf of the tree near it, ``RESET_B`` to
-its neighbours' reset net and ``D`` to the new logic, as the ECO does for the
-``output_peak`` registers. Spares and their tie cells are marked dont_touch in
-the database, so that timing repair leaves them as they are. The cell-list
-check counts them with the other cells.
+its neighbours' reset net and ``D`` to the new logic. The spare gates and the
+tie cells are marked dont_touch in the database, so that timing repair leaves
+them as they are. The spare flop is left free, because the clock tree builder
+stops on a dont_touch flop; with its clock pin tied low it has no timing path
+for repair to work on. The cell-list check counts spares with the other
+cells.
 
 Placement
 ---------

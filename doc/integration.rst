@@ -11,52 +11,59 @@ the pins, and what the block leaves to the chip. The ports and registers are
 specified in *Zurna-HAG interface*, and the floorplan in *Zurna-HAG
 floorplan*.
 
-Every figure on this page comes from the final layout of release 1.1, which
-commit c8c8294 first built and every later commit rebuilds unchanged (the DEF
-is the same file), unless they are named as release 1.0's. Release 1.1 was
-signed off with the release bars at commit 1311f2f (runs/010). Release 1.0, a larger
-block of the same function (2263.20 x 3364.20 um), is the layout of commit
-d5220a9 (runs/007), and its views are in ``views/`` of that commit.
+The block is released as 1.3. Every figure on this page comes from the final
+layout of release 1.1 (commit c8c8294, signed off at commit 1311f2f, runs/010)
+unless it is named as release 1.0's or 1.3's. Release 1.3 keeps release 1.1's
+outline, pins, pin order, supplies, clocks and port budgets, so those figures
+still describe it, and its own sign-off figures are in its run record
+(runs/015). Release 1.0, a larger block of the same function (2263.20 x
+3364.20 um), is the layout of commit d5220a9 (runs/007), and its views are in
+``views/`` of that commit.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the register ``output_peak`` at 0x0028 (*Zurna-HAG
-interface*, Register map). It was made as an ECO on the final layout of
-release 1.1, which keeps every pin, the pin order, the outline and the place of
-every cell of release 1.1, so the block drops into the same place in the chip.
-``make peak-flow`` builds its layout into ``build/peak``, and ``make
-peak-views`` copies its views to ``views/release-1.2``. This is what changes
-for you:
+Release 1.3 is laid out anew from the sources, which hold every change since
+release 1.1: the register ``output_peak`` at 0x0028, the spare cells, the
+expiry of kept times (*Zurna-HAG interface*, Kept times) and the table reset
+that asserts on a clock edge (*Zurna-HAG interface*, Resets). ``make final
+gds`` builds its layout into ``build/final``, and ``make views`` copies its
+views to ``views/``. This is what changes for you:
 
 .. list-table::
    :header-rows: 1
 
    * - View or item
-     - Release 1.2 against release 1.1
+     - Release 1.3 against releases 1.1 and 1.2
    * - Register map
-     - 0x0028 reads the peak of the output stage's count, and a write of any
-       value restarts it. Release 1.1 reads 0x0028 as 0.
-   * - Abstract (``zurna_hag.lef``) and pin order
-     - The same files, byte for byte
+     - As release 1.2: 0x0028 reads the peak of the output stage's count,
+       and a write of any value restarts it. Release 1.1 reads 0x0028 as 0.
+   * - Behaviour
+     - The merge and the out-of-order flag stay right after the tile time
+       moves past 2\ :sup:`39` ticks, and a reset during a table write can no
+       longer change another table word. The decoders, lanes and table
+       request leave reset two edges after the rest of the core, at the fourth
+       edge after ``rst_n`` rises, as the interface has always allowed.
+   * - Outline, pins and pin order
+     - Unchanged: ``zurna_hag_pins.csv`` is byte for byte release 1.1's, and
+       ``zurna_hag.lef`` differs only in the antenna gate areas of some input
+       pins
    * - Timing models
-     - New files. The clock insertion of ``clk`` in the slow model is 1.691
-       ns early and 2.402 ns late (2.399 in release 1.1), and the models
-       agree with flat timing of the ECO layout within 10.67 ps
+     - New files. The clock insertion of ``clk`` in the slow model is 1.781
+       ns early and 2.473 ns late (2.399 ns late in release 1.1), and the
+       models agree with flat timing within 9.99 ps
    * - SDC of each mode
      - New files. The port budgets refer to another register at the mean
-       clock arrival (``g_reorder[5].u_reorder.push_hit[13]``), because the
-       new registers moved the mean
+       clock arrival (``u_merge.g_node[4].u_node.slot[0][5]``)
    * - Netlist, GDS and SPEF
-     - New files from the ECO layout. The GDS passes the sign-off's DRC and
-       LVS (cc14472) and the kit's 862 extra DRC rules with 0 markers
-       (58d18fa), with the SRAMs as black boxes, as release 1.1's did
+     - New files from the new placement and routing
    * - Spare cells
-     - 294 sets over the core, for fixes in the metal layers (*Zurna-HAG
-       floorplan*, Spare cells)
+     - 294 sets over the core, as in release 1.2, placed with the logic
+       (*Zurna-HAG floorplan*, Spare cells)
 
-Every other figure on this page is release 1.1's. The sign-off figures of
-release 1.2 are listed in its run record (runs/014).
+Release 1.2 was an ECO on the final layout of release 1.1. Its views are in
+``views/release-1.2``, and its layout is built at commit 98935d4 (runs/013,
+runs/014).
 
 Views
 -----

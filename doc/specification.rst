@@ -52,8 +52,23 @@ merged, paired with a trigger and written to the output FIFO.
        their value and ``fill_level`` in every cycle
 
 The wrappers ``table_ram``, ``fifo_ram``, ``clock_gate``, ``sync_cell`` and
-``reset_sync`` hold every kit cell that the RTL names. Shared types and the
-time order are in ``zurna_pkg``.
+``reset_sync`` hold every kit cell that the RTL names. Shared types, the time
+order and the expiry of kept times are in ``zurna_pkg``.
+
+Kept times
+----------
+
+The top level keeps the epoch (bits 39:36) of the newest sync time in a
+4-bit register, loaded at the edge after the sync's port register, and a flag
+that a sync has been seen. Each reorder buffer compares it with the epochs of
+its newest time, pushed term and start term, and the depth unit with those of
+its last released time and four triggers (``time_expired`` in
+``zurna_pkg``, a 4-bit subtraction). A kept time that has expired loses its
+valid bit at the next edge, so it stops counting within two cycles of the
+sync, as *Zurna-HAG interface*, Kept times, states. A chain whose newest time
+loses its valid bit stops holding at the edge after, which also drops its
+pushed and start terms, and its newest time leaves the newest-time tree. No
+time compare is added to a path, because only the valid bits change.
 
 Pipeline
 --------
@@ -301,13 +316,27 @@ its synchronizer. The read data is held in a ``clk`` register from the access
 until the acknowledge level falls. These holding registers have no reset, so a
 reset of either side never changes them while the other side reads them.
 
-Each reset is asserted asynchronously and released through a ``reset_sync``
-of its own clock, two flops deep. Neither domain uses the other's reset. A
+Each port reset is asserted asynchronously and released through a
+``reset_sync`` of its own clock, two flops deep. Neither domain uses the other's reset. A
 reset of one side is seen by the other only through the handshake levels,
 which each side resets to 0 and which always pass through a synchronizer. So no
 logic samples a signal that a foreign reset changes at an arbitrary time. The
 minimum reset length of 200 ns covers four cycles of each clock, so the peer
 sees a level that falls in reset before the reset ends.
+
+The registers that form the table macros' enable, write enable and address
+(the chain decoders, the calibration lanes and the table request in
+``reg_file``) take a reset of their own, ``table_reset_n``: the core reset
+passed through two more ``clk`` flops without a reset. It asserts on an edge,
+one to two cycles after ``rst_n`` falls, so an assertion of ``rst_n`` never
+moves those pins inside the macros' setup and hold window, and the write in
+progress either completes at an edge or does not start. It releases two edges
+after the core reset, so those registers run from the fifth edge after
+``rst_n`` rises, the first edge whose inputs the interface accepts. A table
+request that waited through the reset starts no earlier than that, because
+it passes the request synchronizer after the core reset ends. Recovery and
+removal of its tree are timed against ``clk``. In test mode it follows
+``rst_n``, as the other resets follow their ports.
 
 In test mode each ``reset_sync`` output follows its port, and every clock gate
 is open. Scan replaces every flop with ``sg13g2_sdfrbpq_1``. There are 32

@@ -52,6 +52,14 @@ Running the checks
        layer that joins it
      - ``build/final/zurna_hag.gds``; ``check-antenna-case`` runs it on a
        test layout first
+   * - ``make check-table-reset``
+     - The table macros' pins move only at ``clk`` edges while ``rst_n``
+       asserts during table writes
+     - The RTL of ``design.json``, and a mutant of it
+   * - ``make check-out-of-order-expiry``
+     - The out-of-order reference expires after the tile time moves past
+       2\ :sup:`39` ticks
+     - The RTL of ``design.json``, and a mutant of it
 
 The placed netlist (``build/place/zurna_hag.v``) and the GDS of the placed DEF
 (``build/place/zurna_hag.gds``) are written by make when they are older than
@@ -496,26 +504,18 @@ That run left survivor 22 in place:
 Every other run also took longer in the run with the phase, by up to 2.7 s
 each, so most of the rise in the total came from the load of the machine.
 
-Release 1.2: output_peak
-------------------------
+Tests of output_peak
+--------------------
 
-Release 1.2 adds ``output_peak`` (*Zurna-HAG interface*, Peak of the output
-stage) as an ECO on the final layout of release 1.1. The RTL, the testbench
-and the cases of release 1.1 stay as they are. ``eco/output_peak_rtl.patch``
-changes the register file, and ``eco/output_peak_tests.patch`` changes the
-reference model, the case generator and the ``registers`` case. ``make
-peak-src`` applies both to a copy of the sources in ``build/peak/src``, and
-the sign-off configuration of the ECO (``signoff/zurna_hag_peak.toml``) runs
-the testbench on that copy. The patched generator writes every other case
-byte for byte as before.
-
-The testbench already has twelve runs, the most that the sign-off allows, so
-the new tests are a further phase of the ``registers`` run. The model bounds
+``output_peak`` (*Zurna-HAG interface*, Peak of the output stage) is tested by
+a phase at the end of ``test=limits``. The locked ``registers`` case reads
+0x0028 only before any traffic, where the peak is 0 by the specification, the
+same value that release 1.1 gives for an unmapped address, so it cannot see
+the register. The phase starts from a drain and a core reset. The model bounds
 the number of points held from the hits sent, the stalls and the drains, and a
 read of 0x0028 or of ``status`` expects the exact count where the bound is one
 value and a range where the register port's timing leaves it open. Every read
-of 0x0028 compares all 32 bits, so bits 31:10 are checked as 0. The phase
-runs about 940 case cycles.
+of 0x0028 compares all 32 bits, so bits 31:10 are checked as 0.
 
 .. list-table::
    :header-rows: 1
@@ -539,77 +539,116 @@ runs about 940 case cycles.
    * - 24 hits after the reset
      - 24
 
-Results on the patched copy (commit 6541eac of the test patch):
+On release 1.1's RTL (commit 6883ca5) the phase fails with 7 errors, all at
+0x0028, the first ``read of 0028 gave 00000000, expected 00000029 to
+0000005a``. Seven hand-made mutants of the register (write ignored, compare
+reversed, reset removed, reset value 1, read of ``status`` instead, write of
+the data instead of the count, no maximum) each failed the phase when it was
+first written, in the ``registers`` case of release 1.2 (commit 6541eac).
+
+Tests of kept times
+-------------------
+
+The rule of *Zurna-HAG interface*, Kept times, is tested by five scenarios in
+which syncs of every chain move the tile time by more than 2\ :sup:`39`
+ticks in steps of 2\ :sup:`37` + *x* ticks, with traffic between the steps.
+Group a is chains 0 to 6 and group b chains 7 to 13. Each phase of the bench
+starts from a core reset after the earlier phases' counters are read, and ends
+by writing 0 to ``chain_enable`` so that the last held hits leave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Where
+     - What must hold
+   * - A, start term: a hit of chain 15 is released at the start, a and b
+       hold and send without a break through four steps, then b sends 3 ticks
+       before a's newest hit and a 6 ticks before it
+     - ``test=limits``
+     - Both probe points leave in time order, unflagged
+   * - B, pushed term: a's full buffer pushes out a hit at the start, then
+       five steps of 2\ :sup:`37` + 2\ :sup:`35` ticks with
+       ``lateness_limit`` 10
+     - ``test=counters``
+     - Every point after a step leaves within 15 to 54 cycles, and the probe
+       points in time order
+   * - C, newest time of a quiet chain: chain 15 sends one hit after the first
+       400 cycles and then nothing
+     - ``test=limits``
+     - As in A
+   * - D, newest time of a chain that resumes: a is silent through the four
+       steps with ``idle_timeout`` 1500, then sends again
+     - ``test=limits``
+     - As in A, and no point is lost
+   * - E, out-of-order reference: 150 hits of chains 0 to 7, every chain stops
+       holding, five steps with no hits, then the same traffic again
+     - ``make check-out-of-order-expiry``
+     - All 300 points arrive unflagged and in time order
+
+Scenario E has a testbench of its own (``tests/out_of_order_expiry_tb.sv``),
+because the locked testbench keeps the last unflagged time without expiry
+and so expects the flag that the rule no longer sets. Its make target also
+runs a mutant whose last released time never expires, which must fail.
+
+In scenario B the probe alone passes on the RTL before the repair: with
+``reorder_window`` 20 and traffic without a break, the chain's newest hit is
+always still held at a step, and a push replaces the stale pushed term about
+60 cycles after the fourth step. The stale term is seen instead as a stall of
+the merge, which the latency bound of the phase catches.
+
+Results at commit 200a82f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of commit 545da7d (before the repair)
+     - RTL of commit 8412e65 and later
+   * - ``test=limits``
+     - Fails, 815 errors. A: ``point 15240 at time b80026f1f7 left after time
+       b80026f1fa although its order is guaranteed`` (14 errors). C: the same
+       for point 17082 (14). D: ``point 17509 still missing 1000 cycles after
+       the output went quiet`` (773) and ``chain 0 lost 0 droppable points but
+       counted 12 drops`` (14)
+     - Pass
+   * - ``test=counters``
+     - Fails, 292 errors, such as ``point 3842 took 97 cycles, allowed 15 to
+       54``
+     - Pass
+   * - ``check-out-of-order-expiry``
+     - Fails, ``150 errors``, every point of the second burst flagged
+     - Pass, 300 of 300 points unflagged; the mutant fails with 150 errors
+
+Table pins in reset
+-------------------
+
+*Zurna-HAG interface*, Resets, keeps the table contents through ``rst_n``.
+The registers that form the table macros' ``A_MEN``, ``A_WEN`` and
+``A_ADDR`` (chain decoders, calibration lanes and the table request) take a
+reset that asserts on a ``clk`` edge, so a reset between edges cannot move
+those pins inside the macros' setup and hold window. RTL simulation cannot
+show a corrupted word, so ``make check-table-reset`` (``tests/table_reset_tb.sv``)
+checks the pins. It writes 64 table words, one in each of the eight lanes at
+each of eight offsets of the fall of ``rst_n`` before the edge that closes the
+write cycle (0.1, 0.2, 0.3, 0.5, 1.0, 2.5, 4.5 and 7.5 ns), and fails on any
+change of ``A_MEN``, ``A_WEN`` or ``A_ADDR`` of any table macro between
+edges. It also reads back each written word and its neighbours after each
+reset. The target runs a mutant whose table reset is asynchronous again.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
-   * - Patched ``registers`` case on the patched RTL, two-state
-     - Pass, 6.66 s
-   * - The same in the four-state simulator
-     - Pass, 7.00 s
-   * - Patched ``registers`` case on the RTL of release 1.1
-     - Fails: ``read of 0028 gave 00000000, expected 00000029 to 0000005a``,
-       7 errors, all at 0x0028
-   * - All twelve runs on the patched copy (``make peak-bench``)
-     - Pass, 62.7 s
-   * - Locked ``registers`` case on the patched RTL
-     - Passes. Its two reads of 0x0028 come before any traffic, where
-       ``output_peak`` is 0 by the specification, the value that release 1.1
-       gives for an unmapped address. A correct design cannot fail them, so
-       the change is seen at the port through the patched case alone.
-   * - Seven hand-made mutants of the peak register (write ignored, compare
-       reversed, reset removed, reset value 1, read of ``status`` instead,
-       write of the data instead of the count, no maximum)
-     - Each fails the patched case. Two of them also fail the locked case's
-       reads of 0x0028.
-
-The random-start runs of the simulator were not run on the patched case. The
-model takes a lone hit as being in the output stage 20 cycles after its
-packet with ``sp_ready`` low, which the specification states only for a hit
-that reaches the framer with ``sp_ready`` high. The reads that depend on it
-are range reads.
-
-Own checks of the ECO layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make peak-own-checks`` runs the checks of this page on the ECO layout in
-``build/peak``, each in a folder of its own. In the record run of release 1.2
-(``make -k -j2 signoff-1.2``, commit cc14472, runs/014) none failed:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-   * - ``peak-cells``
-     - 368,633 instances, spares and ties included, all approved
-   * - ``peak-equiv``
-     - Equivalent to the patched RTL in 88 s, with the hints of the patched
-       copy's own synthesis
-   * - ``peak-scan-shift``
-     - 32 chains pass; chain 17 holds the ten new registers and 838 flops,
-       the other core chains 828 or 829, chain 31 86
-   * - ``peak-reset-x``
-     - No control output unknown after reset, on the patched RTL and the ECO
-       netlist
-   * - ``peak-topmetal2``, ``peak-antenna``
-     - No TopMetal2 line and no antenna ratio over its limit
-   * - ``peak-clocks``
-     - SRAM clock lead 0.134 to 0.206 ns at fast and 0.362 to 0.520 ns at
-       slow, port registers within 0.120 ns of the mean
-   * - ``peak-handoff-check``
-     - Views of ``build/peak/handoff`` equal to the layout, arcs within
-       10.67 ps of flat timing
-   * - ``peak-saturation``
-     - The counters of the patched register file stop at the top, and the
-       three mutants are killed
-
-The list of removed cells in the ECO's sign-off configuration is held to the
-ECO stage's own list by ``scripts/frozen_except.py --check``. A copy of that
-list with one name left out failed it (``does not list the 177 cells``).
+   * - RTL of commit 545da7d
+     - Fails, 64 pin changes between edges, such as ``lane 0 macro pins
+       changed at 123550.68125 ns, 7.71250 ns after the edge at 123542.96875
+       ns``
+   * - RTL of commit 8412e65 and later
+     - Pass, 1,678 pin changes checked, 64 of them with ``rst_n`` low
+   * - Mutant with ``table_reset_n`` taken from ``reset_n``
+     - Fails, 64 pin changes between edges
 
 Open items
 ----------
