@@ -195,9 +195,10 @@ shipped flags only the first.
 Results
 -------
 
-On the final layout of release 1.1, in ``make -k -j2 signoff THREADS=4``
-from a clean checkout of commit 14a0a8d, beside the sign-off with
-``--record`` (runs/010), every check passed (``own checks failed: none``):
+On the final layout of release 1.3 (commit 30ff31d), in ``make -k -j2
+signoff THREADS=4`` from a clean checkout of commit 39fc3ed, beside the
+sign-off with ``--record`` (runs/015), every check passed (``own checks
+failed: none``):
 
 .. list-table::
    :header-rows: 1
@@ -207,18 +208,19 @@ from a clean checkout of commit 14a0a8d, beside the sign-off with
      - Result
    * - ``check-floorplan``
      - Placed DEF
-     - 13 rules pass; utilization 64.0% before the tree; 32 chains, core
+     - 13 rules pass; utilization 64.9% before the tree; 32 chains, core
        chains of 828 or 829 flops
    * - ``check-cells``
      - Final DEF
-     - 368,085 instances of 56 cells, every one approved, fill, ties and
-       diodes included
+     - 369,144 instances of 57 cells, every one approved, fill, ties,
+       spares and diodes included
    * - ``equiv-final``
      - Final netlist
-     - Equivalent with ``scan_en`` at 0, in 96 s
+     - Equivalent with ``scan_en`` at 0, in 39 s
    * - ``scan-shift``
      - Final netlist
-     - 32 chains pass, chains 0 to 30 of 828 or 829 flops, chain 31 of 86
+     - 32 chains pass after 3,459 cycles, chains 0 to 30 of 828 or 829
+       flops, chain 31 of 86
    * - ``reset-x``
      - RTL and final netlist
      - No control output unknown from 5 cycles after release
@@ -228,32 +230,33 @@ from a clean checkout of commit 14a0a8d, beside the sign-off with
    * - ``check-antenna``
      - Test layout, then final GDS
      - Test layout: the two bare gates flagged and no other. Final GDS: no
-       gate over a ratio, in 73 minutes
+       gate over a ratio
    * - ``check_clocks.py``
      - Final database, both modes and corners
-     - Insertion 2.750 ns at slow, port registers within 115 ps, SRAM clock
-       pins leading by 0.361 to 0.516 ns at slow and 0.133 to 0.204 ns at
+     - Insertion 2.852 ns at slow, port registers within 109 ps, SRAM clock
+       pins leading by 0.396 to 0.516 ns at slow and 0.153 to 0.217 ns at
        fast
    * - ``handoff-check``
      - Hand-off views and final layout
      - 1,447 pins equal to the DEF's; setup and hold arcs within 0.02 ps,
-       late clock-to-output arcs within 10.67 ps of flat timing, 38 early
-       arcs of the slow model up to 77.8 ps early (allowed up to 100 ps)
+       clock-to-output arcs within 9.99 ps late and 3.70 ps early of flat
+       timing
    * - ``check-merge-node-equiv``
-     - Merge node of release 1.1 against that of release 1.0
+     - Merge node against that of release 1.0
      - Proved by k-induction; the copy with the bound a cycle late fails at
        step 2
    * - ``check-counter-saturation``
      - RTL, and three copies with a broken stop condition
      - RTL passes, each copy fails
+   * - ``check-table-reset``
+     - RTL, and a mutant with an asynchronous table reset
+     - RTL passes, the mutant fails
+   * - ``check-out-of-order-expiry``
+     - RTL, and a mutant whose last released time never expires
+     - RTL passes, the mutant fails
 
-The release run at commit 1311f2f ran the same checks on the same layout
-with the same results (runs/010). Release 1.0's results, on the layout of
-commit d5220a9, are in runs/007.
-
-The times of earlier runs on the placed design of commit ``b4d52bb`` were 32 to
-45 s for ``equiv``, 6 s to trace and 6 to 9 s to simulate the scan chains, and
-1 s for each reset run.
+Release 1.1's results, on the layout of commit c8c8294, are in runs/010, and
+release 1.0's, on the layout of commit d5220a9, in runs/007.
 
 Each check was then run once on a bad input made for it.
 

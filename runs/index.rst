@@ -25,9 +25,11 @@ when the swap filled, nor the CI runs of bbb474b and 685f8ce, which passed in 56
 (runs/012), nor the seven syntheses of 685f8ce that all gave the release
 netlist (runs/012). The kit's extra DRC rules on the GDS of release 1.2 ran
 at 58d18fa on the layout of run 17: 862 rules, 0 markers (runs/014).
-From run 17 on, the rows are those of release 1.2, the ECO on the layout of
-release 1.1. Its figures are held to the ``zurna_hag-peak`` rows of
-``signoff.csv``, which run 18 wrote.
+From run 17 to run 20, the rows are those of release 1.2, the ECO on the
+layout of release 1.1. Its figures were held to the ``zurna_hag-peak`` rows
+of ``signoff.csv``, which run 18 wrote. From run 21 on, the rows are those of
+release 1.3, laid out from the sources (runs/015); run 23 wrote the
+``zurna_hag`` rows of ``signoff.csv`` that it is held to.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +246,52 @@ release 1.1. Its figures are held to the ``zurna_hag-peak`` rows of
      -
      - Release run of release 1.1 under the lock with its own outline as the
        die goal (runs/014): SIGNOFF PASS, 32 checks, record 21 of 21
+   * - 21
+     - 18e1c78
+     - final
+     - 145,458
+     - +0.068
+     - 0
+     - +0.097
+     - 152
+     - 0
+     - 4,408,043
+     - First layout of release 1.3 (runs/015): the die grew to 2134.56 x
+       3171.42 um and the SRAM clock lead of table lane 1 ended at 0.338 ns
+   * - 22
+     - 30ff31d
+     - final
+     - 145,458
+     - +0.064
+     - 0
+     - +0.110
+     - 142
+     - 0
+     - 4,387,413
+     - Layout of release 1.3 in the outline of release 1.1, four SRAM clock
+       feeds moved at global route (runs/015)
+   * - 23
+     - 39fc3ed (layout of run 22)
+     - sign-off
+     - 145,446
+     - +0.148 (sign-off)
+     - 0
+     - +0.125 (sign-off)
+     - 142
+     - 0
+     -
+     - Record run of release 1.3 (runs/015): SIGNOFF PASS, 31 checks,
+       ``zurna_hag`` rows of ``signoff.csv`` written; own checks failed: none;
+       95.2 mW
+   * - 24
+     - fd3f106 (layout of run 22)
+     - sign-off
+     - 145,446
+     - +0.148 (sign-off)
+     - 0
+     - +0.125 (sign-off)
+     - 142
+     - 0
+     -
+     - Release run of release 1.3 (runs/015): SIGNOFF PASS with the release
+       bars, 32 checks, record 21 of 21; own checks failed: none

@@ -9,17 +9,28 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 
 ![Routed layout](doc/images/layout.png)
 
-*The routed layout of release 1.2, the ECO of commit 66b2063 on the layout of release 1.1, without rails and vias (`make peak-picture`).*
+*The routed layout of release 1.3, commit 30ff31d, without rails and vias (`make picture-final`).*
 
-The block is **released as 1.2**, signed off with the release bars at commit
-98935d4 (runs/014). Release 1.2 is release 1.1 with one more register,
-`output_peak` at 0x0028, which keeps the peak of the output stage's count
-(*Zurna-HAG interface*, Peak of the output stage), and 294 sets of spare cells.
-It was made as an ECO on the final layout of release 1.1: every pin, the pin
-order, the outline and the place of every cell of release 1.1 are kept, and
-the views differ only in their timing (*Zurna-HAG integration notes*, Release
-1.2). The sources of release 1.1 stay as they are, so `make` still builds
-release 1.1, and the ECO's RTL and test changes are patches in `eco/`.
+The block is **released as 1.3**, signed off with the release bars at commit
+fd3f106 (runs/015). Release 1.3 is release 1.2 with two repairs, laid out
+anew from the sources:
+
+- **Kept times expire.** Each chain's newest hit time, the pushed and start
+  terms of its bound, the output stage's last released time and the four
+  triggers now stop counting by the time they lie 2^37 ticks behind the
+  newest sync time (*Zurna-HAG interface*, Kept times). The merge and the out-of-order
+  flag therefore stay right however far the tile time moves, as long as it
+  moves less than 2^38 ticks from one sync to the next.
+- **Table pins move only at clock edges.** The registers that form the table
+  macros' enable, write enable and address reset on a clock edge, two edges
+  after the core's reset, so an assertion of `rst_n` during a table write can
+  no longer write into another table word (*Zurna-HAG interface*, Resets).
+
+The sources now hold `output_peak` and the spare cells of release 1.2, and
+`make` builds release 1.3. The outline, the pins and the pin order are those
+of releases 1.1 and 1.2, and the abstract differs from theirs only in the
+antenna gate areas of some pins; the placement is new (*Zurna-HAG integration
+notes*, Release 1.3).
 
 ## Releases
 
@@ -28,29 +39,131 @@ release 1.1, and the ECO's RTL and test changes are patches in `eco/`.
 | 1.0 | d5220a9 | 2263.20 x 3364.20 (7,613,857 um2) | 3,272,898 um2 | 162,310 | +0.284 ns | +0.085 ns | 156.0 mW |
 | 1.1 | 1311f2f (sign-off), c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns | +0.113 ns | 92.5 mW |
 | 1.2 | 98935d4 (sign-off), ECO on the layout of c8c8294 | the same | 1.1's, with 4,387 cells added (3,822 of them spare and tie cells) and 178 removed | 144,656 | +0.261 ns | +0.113 ns | 92.6 mW |
+| 1.3 | fd3f106 (sign-off), 30ff31d (layout) | the same | 2,760,786 um2 | 145,446 | +0.148 ns | +0.125 ns | 95.2 mW |
 
 Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
 floorplan* does. Slack is setup at the slow corner and hold at the fast
 corner in the functional mode, and power is over the workload window at the
 typical corner, all from the release sign-off of each. The 1.1 target of at
-most 2,782,000 um2 (15% below 1.0) is met by 33,253 um2 (runs/008).
+most 2,782,000 um2 (15% below 1.0) is met by 33,253 um2 (runs/008); release
+1.3 holds 2,760,786 um2 in the same outline.
 
 To rebuild each release, work in a clean checkout beside the locked limits:
 
 - **1.0:** check out commit d5220a9 and run `make final gds THREADS=4`, then
   `make -k -j2 signoff SIGNOFF_FLAGS=--release`. Its layout, views and records
   are those of that commit.
-- **1.1:** from commit 9647159 on, `make final gds` builds the layout of
-  release 1.1 into `build/final`, and `make views` its views into `views/`.
-- **1.2:** `make peak-flow` applies the patches of `eco/` to a copy of the
-  sources in `build/peak/src`, synthesizes the copy, and runs the ECO on the
-  final database of release 1.1 into `build/peak`, about 11 minutes after
-  release 1.1's layout. `make peak-views` copies its views into
-  `views/release-1.2`.
+- **1.1:** check out commit 1311f2f and run `make final gds`; `make views`
+  writes its views into `views/`.
+- **1.2:** check out commit 98935d4 and run `make peak-flow` after `make final
+  gds`. It applies the patches of `eco/` to a copy of the sources, synthesizes
+  the copy and runs the ECO on the final database of release 1.1 into
+  `build/peak`; `make peak-views` copies its views into `views/release-1.2`.
+  The ECO's patches, scripts and configuration (`eco/`, `flow/peak.tcl`,
+  `scripts/eco_cone.py`, `scripts/eco_design.py`, `scripts/frozen_except.py`,
+  `tools/peak.mk`, `signoff/zurna_hag_peak.toml`) and the views in
+  `views/release-1.2` stay in the tree, outside the build and CI, and run at
+  that commit only.
+- **1.3:** from commit 30ff31d on, `make final gds` builds the layout of
+  release 1.3 into `build/final`, and `make views` its views into `views/`.
 
-`make -k -j2 signoff THREADS=4` builds both layouts and signs off release 1.1
-(`signoff/zurna_hag.toml`) and then release 1.2
-(`signoff/zurna_hag_peak.toml`), each beside its own checks.
+`make -k -j2 signoff THREADS=4` builds the layout and signs it off
+(`signoff/zurna_hag.toml`) beside the own checks.
+
+## Release 1.3: targets and results
+
+Figures are from the runs named in the last column: the record run at
+39fc3ed and the release run at fd3f106 (runs/015), both on the layout
+of commit 30ff31d, and the flow's own reports of that layout. Timing is at
+the slow corner in the functional mode unless named, with 5% derates and
+0.23 ns setup uncertainty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Kept times | *Zurna-HAG interface*, Kept times: the merge and the out-of-order flag stay right after the tile time moves past 2^39 ticks | `test=limits` (scenarios A, C, D) and `test=counters` (B) pass, and fail on the RTL before the repair with 815 and 292 errors; `make check-out-of-order-expiry` (E) passes, 300 of 300 points unflagged, and fails before the repair and on its mutant with 150 flagged | 200a82f; own checks 39fc3ed |
+| Table pins in reset | *Zurna-HAG interface*, Resets: `rst_n` keeps the table contents | `make check-table-reset`: 64 writes at eight offsets of `rst_n`, no table pin moves between edges; before the repair and on the mutant, 64 pin changes between edges | 3210782; own checks 39fc3ed |
+| `output_peak` | register at 0x0028 | the phase of `test=limits` passes, and fails on release 1.1's RTL with 7 errors at 0x0028 | 200a82f |
+| Core clock, setup | 7.8125 ns (128 MHz) | +0.148 ns sign-off (+0.064 ns flow); slack 39 of 39 items met, every mode and corner | sign-off 39fc3ed; flow 30ff31d |
+| Hold, fast corner | met; SRAM inputs and the SRAM clock lead above 0.1 ns | +0.125 ns sign-off in both modes, so every SRAM input is at least 0.125 ns; SRAM clock lead 0.153 to 0.217 ns at fast, 0.396 to 0.516 ns at slow (`check_clocks.py`) | sign-off 39fc3ed; flow 30ff31d |
+| Shift mode | 40 ns | setup +1.988 ns at slow, hold +0.125 ns at fast (sign-off) | 39fc3ed |
+| Clock insertion, port skew, clock slew | at most 3.0 ns; within 300 ps; 150 ps | 2.852 ns (`clk`), SRAM pins 2.262 ns (flow); port skew 110 ps (`clk`), 15 ps (`reg_clk`); clock slew 85.7 ps (sign-off clocks 16 of 16) | flow 30ff31d; sign-off 39fc3ed |
+| Throughput, latency | 1 point per cycle; 20 cycles | 1.0, 0 hits lost; 20 (sign-off goals) | 39fc3ed |
+| Outline | die at most 6,752,395 um2 | 2131.68 x 3167.64 um (6,752,394.8 um2), the outline, pins and pin order of release 1.1 | 39fc3ed |
+| Size | about 105,000 instances | 145,446 synthesized cells (sign-off), 189,366 placed cells without fill | 39fc3ed |
+| Static IR drop | at most 3% per rail | 0.063% on `VDD`, 0.0755% on `VSS` | 39fc3ed |
+| Power | recorded | 95.2 mW over the workload window (internal 73.9, switching 21.3, leakage 0.04; clock network 26.2) | 39fc3ed |
+| Cell list | approved cells only, spares and ties counted | 369,144 instances of 57 cells in the final DEF, fill, ties, spares and diodes included, all approved; a planted removed cell is caught (sign-off faults) | 39fc3ed |
+| Spare cells | a set within 250 um of every register (*Zurna-HAG floorplan*, Spare cells) | 294 sets of 10 cells and 3 ties; every scan register within 153.8 um of a spare flop | 30ff31d |
+| Routing, antennas | clean | 0 router violations, routing 6 of 6, antenna pass; own antenna check of the GDS 0 items; 142 global-route edges over their adjusted capacity, none short of real tracks | 39fc3ed; flow 30ff31d |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules not yet judged (see Release 1.3) | 39fc3ed |
+| Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6; own check of the final netlist equivalent in 39 s | 39fc3ed |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.2% branches; 27 of 30 and 18 of 20 | 39fc3ed |
+| Scan | every chain shifts | 32 chains pass, core chains of 828 or 829 flops | 39fc3ed |
+| Hand-off views | rebuilt from the layout | sign-off rebuilt 6 of 6 against `views/`; pins equal to the DEF's, pin order as release 1.1's; setup and hold arcs within 0.02 ps, clock to output within 9.99 ps of flat timing | 39fc3ed |
+
+## Release 1.3
+
+- **Layout:** `make final gds THREADS=8` at commit 30ff31d, from the sources
+  with the spare cells placed in the placement stage, in the outline of
+  release 1.1 (runs/015).
+- **Record:** `make -k -j2 signoff THREADS=4 SIGNOFF_FLAGS="--record -j 8"` in
+  a clean checkout of 39fc3ed beside the locked limits, on the layout of
+  30ff31d: SIGNOFF PASS, 31 checks passed (frozen, levels and record not
+  applicable), own checks failed: none, 44 minutes; it wrote the `zurna_hag`
+  rows of `runs/signoff.csv` (committed in fd3f106).
+- **Sign-off:** `make -k -j2 signoff THREADS=4 SIGNOFF_FLAGS="--release -j 8"`
+  in the same checkout at fd3f106: SIGNOFF PASS, 32 checks passed with lock,
+  rebuilt, goals, faults and record judged (record 21 of 21), frozen and
+  levels not applicable, own checks failed: none, 37 minutes (runs/015).
+- **Own checks,** in both runs: floorplan and scan targets, cell list,
+  equivalence of the final netlist with the RTL, scan shift through all 32
+  chains, no unknown control output after reset, TopMetal2 spacing, antenna
+  ratios of the GDS layer by layer, the clock trees and SRAM lead, the
+  hand-off views against the layout, the merge-node proof against release 1.0,
+  counter saturation, the table pins in reset and the out-of-order expiry.
+- **The kit's extra DRC rules,** in a run of their own on the GDS of
+  30ff31d (`signoff run` of a copy of the configuration with `extra_rules`
+  set, `--only drc -j 2`, as `make signoff-extra-rules` writes it), started
+  beside the record run: it had not ended at this commit.
+
+Closed for release 1.3: the expiry of kept times and its tests (four bench
+phases and an own testbench), the table reset on a clock edge and its own
+check, each seen to fail on the RTL before the repair; `output_peak` and the
+spare cells in the sources, with the register tested in `test=limits`; the
+new layout in the outline, pins and pin order of release 1.1; the SRAM clock
+feeds held in their lead window at global route; the record and release runs
+with the own checks in the same runs; the views at 1.3; and the interface's
+points on the time order, latency, packets, register map, register port,
+lateness limit, depth, the 20 + k bound, faulted hits and unflagged hits.
+
+Open:
+
+- **CI time.** CI no longer builds the ECO layout of release 1.2, and adds the
+  table reset and out-of-order expiry checks beside the function checks. Its
+  steps of release 1.1 took 51 and 58 minutes side by side (runs/012); CI of
+  release 1.3 was not timed on this machine.
+- **Synthesis.** One clean CI clone of 5249143 synthesized another netlist
+  from the same inputs (144,479 cells), and that layout missed the SRAM clock
+  lead; twelve later syntheses gave the release netlist (runs/012). The cause
+  was not found. The lead is now also mended at global route.
+- **Bench time.** The twelve runs take 35 to 40 s together in Verilator here
+  (33 s of simulation in the sign-off), against the sign-off's guidance of
+  40 s for gate-level and mutant runs; the new phases added about 2 s.
+- **Kept-time tests.** In scenario B the in-order probe alone passes on the
+  RTL before the repair, so the phase judges it by the latency after each move
+  of the tile time (*Zurna-HAG verification*, Tests of kept times). Hits that
+  wait inside the block while the tile time moves by 2^39 ticks are compared
+  as they are, which the order of *Zurna-HAG interface*, Time, leaves open, and
+  a sync that moves the tile time backwards is not covered by the expiry.
+- **Timing margin.** Setup slack at sign-off is +0.148 ns, against +0.272 ns
+  in release 1.1; the worst paths are reads of the counters through the
+  register file's read multiplexer.
+- **Release 1.1's open items still apply:** no density check or fill, SRAMs
+  as black boxes in DRC and LVS, static IR drop without glitch power,
+  145,446 synthesized cells against about 105,000 planned, and 9 of 1,112
+  hits dropped under contention, each counted.
+- **Mutants.** Survivors 1 and 109 are killed by the counter saturation
+  check, and 16, 26 and 101 are argued equivalent, as in release 1.1.
 
 ## Release 1.2: targets and results
 
@@ -121,7 +234,7 @@ of the early clock-to-output differences of the slow model (aa8b1b7), the
 lock's die goal at release 1.1's outline, and CI with its steps side by side,
 56 minutes with the ECO steps (bbb474b, runs/012).
 
-Open:
+Open at the release of 1.2 (the current list is under Release 1.3):
 
 - **Locked registers case.** The locked `registers` case passes on the
   patched RTL: its reads of 0x0028 come before any traffic, where
@@ -358,7 +471,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants of both releases, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks, then the ECO layout of release 1.2 with its cell list, equivalence, scan shift and layout, slack and frozen checks. Steps run side by side, each with its log in `build/ci` (runs/012) |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the counter saturation, table reset and out-of-order expiry checks, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks. Steps run side by side, each with its log in `build/ci` (runs/012) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the twelve testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
@@ -370,15 +483,13 @@ that `tools/README.rst` names with their versions and the step each runs.
 | `make check-cells` | Lists every instance of the final layout and fails on a cell outside the approved list |
 | `make check-antenna` | Antenna ratios of the final GDS layer by layer, after its test layout (`make check-antenna-case`) |
 | `make check-counter-saturation` | Counter saturation on the RTL and on three copies with a broken stop condition |
+| `make check-table-reset` | The table macros' pins move only at clock edges while `rst_n` asserts during table writes, on the RTL and on a mutant |
+| `make check-out-of-order-expiry` | No point is flagged after the tile time moves past 2^39 ticks in a pause, on the RTL and on a mutant |
 | `make check-merge-node-equiv` | Proves the merge node equal at its outputs to the node of release 1.0, and fails on a copy with the bound a cycle late |
 | `make handoff` | Hand-off views into `build/handoff`; `make views` copies the committed ones into `views/`, `make handoff-check` compares them with the layout |
 | `make picture-final` | Writes `doc/images/layout.png` from the final DEF |
-| `make peak-src`, `make peak-bench` | The patched copy of the sources for release 1.2, and the twelve testbench runs on it |
-| `make peak-flow` | The ECO of release 1.2 on the final database of release 1.1, through fill and GDS, into `build/peak` |
-| `make peak-handoff`, `make peak-views`, `make peak-handoff-check` | The hand-off views of the ECO layout, their committed copies in `views/release-1.2`, and their comparison with the layout |
-| `make -k -j2 signoff` | Both layouts from a clean checkout, then the whole sign-off of release 1.1 and of release 1.2, each beside its own checks (`signoff-1.1`, `signoff-1.2` run one of them); `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
+| `make -k -j2 signoff` | The layout from a clean checkout, then the whole sign-off beside the own checks; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` writes `runs/signoff.csv` |
 | `make signoff-extra-rules` | The kit's DRC with its extra rules on the final GDS, in a run of its own |
-| `make peak-signoff-extra-rules` | The same on the GDS of the ECO layout of release 1.2 |
 
 `build/` holds every result and is never committed.
 
@@ -388,9 +499,10 @@ that `tools/README.rst` names with their versions and the step each runs.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model, generated cases |
-| `tests/` | Own test layouts, the counter saturation testbench and the sign-off's planted fault |
+| `tests/` | Own test layouts, the counter saturation, table reset and out-of-order expiry testbenches, and the sign-off's planted fault |
 | `constraints/` | SDC for each mode and for the flow |
-| `flow/` | Floorplan, pins, macros, grid, scan, placement, clock tree, routing, ECO, final and hand-off scripts |
+| `flow/` | Floorplan, pins, macros, grid, scan, placement, spare cells, clock tree, routing, ECO, final and hand-off scripts |
+| `eco/` | The RTL and test patches of the release 1.2 ECO, which runs at commit 98935d4 |
 | `scripts/` | Library derivation, checks, GDS merge, abstract and pin order |
 | `views/` | Committed hand-off views (generated by `make views`) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
