@@ -232,3 +232,26 @@ the record run's.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS zurna_hag: 32 passed; not applicable: frozen, levels
    own checks failed: none
+
+CI
+--
+
+A clean clone of 95fcda1 ran ``.ci/run`` with an empty HOME on this machine,
+beside the kit's extra DRC rules on one core. CI no longer builds the ECO
+layout of release 1.2, and runs the table reset and out-of-order expiry
+checks beside the function checks. The final DEF and the synthesized netlist
+are byte for byte those of the release runs.
+
+.. code-block:: text
+
+   17:33:41 passed  placement in 30 s
+   17:39:19 passed  flow in 338 s
+   17:42:32 passed  signoff function in 561 s
+   17:44:07 passed  signoff early in 626 s
+   17:55:15 passed  signoff layout in 956 s
+   17:55:15 memory: 37.2 GB available at the start, 21.1 GB at least, 16.6 GB in CI at most
+   ci: 20 passed, 0 failed
+
+It took 22 minutes. The CI runs of releases 1.1 and 1.2 took 51 to 66
+minutes on the machine of that time (runs/012), where the flow step alone
+took 13 minutes against 6 here, so the two are not comparable step for step.

@@ -132,16 +132,15 @@ check, each seen to fail on the RTL before the repair; `output_peak` and the
 spare cells in the sources, with the register tested in `test=limits`; the
 new layout in the outline, pins and pin order of release 1.1; the SRAM clock
 feeds held in their lead window at global route; the record and release runs
-with the own checks in the same runs; the views at 1.3; and the interface's
+with the own checks in the same runs; the views at 1.3; CI within its aim of
+30 minutes, 20 of 20 steps in 22 minutes on a clean checkout of 95fcda1 with
+an empty HOME, its layout byte for byte the release one (runs/015); and the
+interface's
 points on the time order, latency, packets, register map, register port,
 lateness limit, depth, the 20 + k bound, faulted hits and unflagged hits.
 
 Open:
 
-- **CI time.** CI no longer builds the ECO layout of release 1.2, and adds the
-  table reset and out-of-order expiry checks beside the function checks. Its
-  steps of release 1.1 took 51 and 58 minutes side by side (runs/012); CI of
-  release 1.3 was not timed on this machine.
 - **Synthesis.** One clean CI clone of 5249143 synthesized another netlist
   from the same inputs (144,479 cells), and that layout missed the SRAM clock
   lead; twelve later syntheses gave the release netlist (runs/012). The cause
