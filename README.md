@@ -135,9 +135,9 @@ feeds held in their lead window at global route; the record and release runs
 with the own checks in the same runs; the views at 1.3; CI within its aim of
 30 minutes, 20 of 20 steps in 22 minutes on a clean checkout of 95fcda1 with
 an empty HOME, its layout byte for byte the release one (runs/015); and the
-interface's
-points on the time order, latency, packets, register map, register port,
-lateness limit, depth, the 20 + k bound, faulted hits and unflagged hits.
+interface's points on the time order, latency, packets, register map,
+register port, lateness limit, depth, the 20 + k bound, faulted hits and
+unflagged hits.
 
 Open:
 
