@@ -255,3 +255,23 @@ are byte for byte those of the release runs.
 It took 22 minutes. The CI runs of releases 1.1 and 1.2 took 51 to 66
 minutes on the machine of that time (runs/012), where the flow step alone
 took 13 minutes against 6 here, so the two are not comparable step for step.
+
+The kit's extra DRC rules
+-------------------------
+
+``signoff run`` of the copy of ``signoff/zurna_hag.toml`` with
+``extra_rules`` set that ``make signoff-extra-rules`` writes, ``--only drc
+-j 2``, ran on the GDS of the layout of 30ff31d, the file that the release
+run signed off (SHA-256 733505a361552e1d in both reports). It started beside
+the record run, at first with its decks side by side; when free memory fell
+to 1 GB it was stopped and started again on two cores, with the largest deck
+alone on one core for most of the run. It ended during the writing of
+62298c9, after 9,470 s (158 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9470 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It ran 862 KLayout rules, and the four marker databases hold 0 items.
