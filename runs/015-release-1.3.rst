@@ -261,12 +261,12 @@ The kit's extra DRC rules
 
 ``signoff run`` of the copy of ``signoff/zurna_hag.toml`` with
 ``extra_rules`` set that ``make signoff-extra-rules`` writes, ``--only drc
--j 2``, ran on the GDS of the layout of 30ff31d, the file that the release
-run signed off (SHA-256 733505a361552e1d in both reports). It started beside
-the record run, at first with its decks side by side; when free memory fell
-to 1 GB it was stopped and started again on two cores, with the largest deck
-alone on one core for most of the run. It ended during the writing of
-62298c9, after 9,470 s (158 minutes):
+-j 2``, ran at af532de on the GDS of the layout of 30ff31d, the file that
+the release run signed off (SHA-256 733505a361552e1d in both reports). It
+started beside the record run, at first with its decks side by side; when
+free memory fell to 1 GB it was stopped and started again on two cores, and
+its largest deck then ran alone on one core beside the record run, the
+release run and CI. It took 9,470 s (158 minutes):
 
 .. code-block:: text
 

@@ -95,7 +95,7 @@ the slow corner in the functional mode unless named, with 5% derates and
 | Cell list | approved cells only, spares and ties counted | 369,144 instances of 57 cells in the final DEF, fill, ties, spares and diodes included, all approved; a planted removed cell is caught (sign-off faults) | 39fc3ed |
 | Spare cells | a set within 250 um of every register (*Zurna-HAG floorplan*, Spare cells) | 294 sets of 10 cells and 3 ties; every scan register within 153.8 um of a spare flop | 30ff31d |
 | Routing, antennas | clean | 0 router violations, routing 6 of 6, antenna pass; own antenna check of the GDS 0 items; 142 global-route edges over their adjusted capacity, none short of real tracks | 39fc3ed; flow 30ff31d |
-| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | 39fc3ed; extra rules 62298c9 |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | 39fc3ed; extra rules af532de |
 | Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6; own check of the final netlist equivalent in 39 s | 39fc3ed |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.2% branches; 27 of 30 and 18 of 20 | 39fc3ed |
 | Scan | every chain shifts | 32 chains pass, core chains of 828 or 829 flops | 39fc3ed |
@@ -124,8 +124,8 @@ the slow corner in the functional mode unless named, with 5% derates and
 - **The kit's extra DRC rules,** in a run of their own on the GDS that the
   release run signed off (`signoff run` of the copy of the configuration with
   `extra_rules` set that `make signoff-extra-rules` writes, `--only drc -j 2`),
-  started at 39fc3ed beside the record run and ended at 62298c9: 862 rules, 0
-  markers, SRAMs as black boxes, density not run, 158 minutes (runs/015).
+  at af532de beside the record and release runs: 862 rules, 0 markers, SRAMs
+  as black boxes, density not run, 158 minutes (runs/015).
 
 Closed for release 1.3: the expiry of kept times and its tests (four bench
 phases and an own testbench), the table reset on a clock edge and its own
