@@ -29,7 +29,9 @@ From run 17 to run 20, the rows are those of release 1.2, the ECO on the
 layout of release 1.1. Its figures were held to the ``zurna_hag-peak`` rows
 of ``signoff.csv``, which run 18 wrote. From run 21 on, the rows are those of
 release 1.3, laid out from the sources (runs/015); run 23 wrote the
-``zurna_hag`` rows of ``signoff.csv`` that it is held to.
+``zurna_hag`` rows of ``signoff.csv`` that it is held to. The kit's extra DRC
+rules on its GDS ran at af532de (862 rules, 0 markers), and CI at 95fcda1
+passed 20 of 20 steps in 22 minutes; neither has a row (runs/015).
 
 .. list-table::
    :header-rows: 1
