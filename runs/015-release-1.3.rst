@@ -140,6 +140,59 @@ corner (the lowest 0.089 ns, at ``u_output.g_memory[0]``). It buffered them,
 with delay cells at the short ones, and after three rounds none was left. The flow's worst setup path is a read of the counters through the
 register file's read multiplexer (``u_reg_file.group_value[3][16]``).
 
+Runs that failed or were stopped
+--------------------------------
+
+Each of these decided something in the commits above and left no layout of
+its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - What it decided
+   * - Early sign-off on the placed DEF of 18e1c78
+     - ``FAIL lock``: ``tests/cases/registers.exp`` and ``registers.stim``
+       changed; exceptions, sdc and constrained passed
+     - The lock holds the testbench and ten cases, so the ``output_peak``
+       phase and the kept-time phases went into ``limits`` and ``counters``
+       (200a82f)
+   * - Function checks of the first test phases, in ``references``,
+       ``latency`` and ``resets``
+     - Not run as a sign-off; the cases were locked ones
+     - The same
+   * - Four-state run of ``test=workload`` at 8412e65
+     - ``queue_bound`` assertion fired at power-up, 3,906 ns
+     - The lane's queue check waits for a known reset (21657c4)
+   * - Sign-off ``--only slack,electrical,clocks`` on the layout of 18e1c78
+     - slack 39 of 39, electrical 19 of 19
+     - Timing of the first layout was not the problem; its die and SRAM lead
+       were
+   * - Global route with one pass of feed moves, window 0.38 to 0.52 ns,
+       leads predicted from driver arrivals
+     - Lane 1 moved to 0.476 ns, and lane 0 fell to 0.329 ns, because the
+       move took a load off the branch of lane 0's capture flops
+     - A move must be judged with its neighbours
+   * - The same with three passes
+     - Lanes 0 and 1 moved back and forth, predicted 0.45 ns, measured 0.30
+       to 0.35 ns
+     - Predictions from driver arrivals miss the load change; tries must be
+       measured on the routes
+   * - Tries on the routes, keeping only moves that leave every other SRAM in
+       its window
+     - Every try for lane 1 put another SRAM out of its window; lane 1 stayed
+       at 0.339 ns
+     - Score a try by the worst SRAM instead
+   * - Tries scored by the worst SRAM
+     - Stopped with ``ODB-0373`` (connect to a dont_touch net): a candidate
+       was another SRAM's feed net
+     - Candidates leave out dont_touch nets; the next run is the layout of
+       30ff31d
+   * - Extra DRC rules with their decks side by side, beside the record run
+     - Stopped after about 15 minutes with 1 GB of memory free
+     - Run again on two cores (below)
+
 Record run (run 23)
 -------------------
 
