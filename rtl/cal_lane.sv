@@ -5,6 +5,8 @@ module cal_lane
   parameter int LANE = 0
 ) (
   input  logic clk,
+  // table reset, taken as a synchronous reset because the lane's registers
+  // form the table macro's pins (zurna_hag)
   input  logic reset_n,
   input  logic test_mode,
   input  logic [1:0] rebased_valid,
@@ -124,7 +126,7 @@ module cal_lane
   assign table_starved = table_wait == 4'd15;
   assign table_take = table_pending & (~(offer[0] | offer[1]) | table_starved);
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_wait <= '0;
     end else if (!table_pending) begin
@@ -140,7 +142,7 @@ module cal_lane
   assign serve = grant[0] | grant[1];
   assign selected = grant[1] ? candidate[1] : candidate[0];
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_chain <= 1'b1;
     end else if (serve) begin
@@ -157,7 +159,7 @@ module cal_lane
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int c = 0; c < 2; c++) begin
         queue_count[c] <= '0;
@@ -193,7 +195,7 @@ module cal_lane
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_drop <= '0;
     end else begin
@@ -219,7 +221,7 @@ module cal_lane
   );
 
   // register the lane stage at e+2
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_valid <= 1'b0;
     end else begin
@@ -233,7 +235,7 @@ module cal_lane
   end
 
   // finish the table access
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_issued <= 1'b0;
       table_done <= 1'b0;
@@ -252,7 +254,7 @@ module cal_lane
     word <= word_in;
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
     end else begin
@@ -275,7 +277,7 @@ module cal_lane
   assign {below, difference} = {1'b0, word_adc} - {1'b0, pedestal};
 
   // form two partial products at e+4
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       product_valid <= 1'b0;
       masked <= '0;
@@ -304,7 +306,7 @@ module cal_lane
   assign over = product[23:20] != 4'd0;
 
   // register the hit at e+5
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       hit_valid <= 1'b0;
     end else begin

@@ -3,6 +3,8 @@ module chain_decoder
   import zurna_pkg::*;
 (
   input  logic clk,
+  // table reset, taken as a synchronous reset because decoded_valid reaches
+  // the table macros' pins through the lanes (zurna_hag)
   input  logic reset_n,
   input  logic chain_valid,
   input  logic [63:0] chain_data,
@@ -23,7 +25,7 @@ module chain_decoder
   logic type_config;
 
   // register the port
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_valid <= 1'b0;
     end else begin
@@ -42,7 +44,7 @@ module chain_decoder
   assign type_config = packet_type == TYPE_CONFIG;
 
   // register the decoded fields
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       decoded_valid <= 1'b0;
       config_reply <= 1'b0;

@@ -4,7 +4,7 @@ module reg_file
 (
   input  logic clk,
   input  logic reset_n,
-  // reset of the table request, asserted on a clk edge (zurna_hag)
+  // table reset, taken as a synchronous reset (zurna_hag)
   input  logic table_reset_n,
   input  logic test_mode,
   input  logic core_request,
@@ -77,7 +77,6 @@ module reg_file
 
   assign settings_write = core_request & core_write & in_settings;
   assign counter_write = core_request & core_write & in_counters;
-  assign table_start = core_request & in_table;
   assign peak_write = settings_write & (register_number == REG_OUTPUT_PEAK);
 
   // gate the settings bank
@@ -372,13 +371,29 @@ module reg_file
   end
 
   // start a table access in the pixel's lane
+  // The registers from here to the lanes form the table macros' pins, so
+  // they take the table reset as a synchronous reset: its assertion and its
+  // release are timed data paths, and they change only at clk edges. The
+  // reset clears them at the first edge at which table_reset_n is low.
+  //
+  // core_request is cleared by reset_n at once, between edges, so it is
+  // registered alone in table_start before it loads the request, the lane,
+  // the index and the data. An assertion of rst_n then never reaches those
+  // registers' inputs near an edge, and they load one whole request or none.
+  // The address and data from the bridge hold until the next request, which
+  // waits for core_done.
+  //
   // The request stays high until the lane pulses table_done, and falls on the
-  // edge that ends that cycle. These registers form the table macros' pins
-  // in the lanes, so they take the table reset, which asserts on an edge. It
-  // releases two edges after reset_n, and a request that waited through the
-  // reset starts no earlier than three edges after reset_n, through the
-  // request synchronizer and the bridge's request register.
-  always_ff @(posedge clk or negedge table_reset_n) begin
+  // edge that ends that cycle.
+  always_ff @(posedge clk) begin
+    if (!table_reset_n) begin
+      table_start <= 1'b0;
+    end else begin
+      table_start <= core_request & in_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!table_reset_n) begin
       table_request <= '0;
       access_lane <= '0;

@@ -124,12 +124,14 @@ module zurna_hag
     .reset_out_n(reg_reset_n)
   );
 
-  // The table macros' enable, write enable and address are formed from the
-  // registers of the chain decoders, the calibration lanes and the table
-  // request. Those registers take a reset that asserts only on a clk edge,
-  // two edges after reset_n, so that a reset never moves the macros' pins
-  // between edges. It releases two edges after reset_n, at the fourth edge
-  // after rst_n rises.
+  // The table macros' enable, write enable, read enable and address are
+  // formed from registers of the chain decoders, the calibration lanes and
+  // the table request. Those registers take table_reset_n as a synchronous
+  // reset, so the reset reaches the macros' pins only through clk edges, on
+  // timed paths. table_reset_n is reset_n passed through two more flops: it
+  // falls after the second edge after reset_n falls, so the registers clear
+  // at the third, and it rises after the second edge after reset_n rises, so
+  // they run from the third.
   logic [1:0] table_reset_stage;
 
   always_ff @(posedge clk) begin
