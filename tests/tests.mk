@@ -100,11 +100,16 @@ TABLE_RESET_JOBS ?= 4
 TABLE_RESET_DESIGN_TOP = $(filter %/zurna_hag.sv,$(RTL_FILES))
 TABLE_RESET_MUTANT = async_table_reset
 TABLE_RESET_MUTANT_DIR = $(TABLE_RESET_DIR)/$(TABLE_RESET_MUTANT)
-TABLE_RESET_MUTANT_FILES = $(patsubst $(TABLE_RESET_DESIGN_TOP),$(TABLE_RESET_MUTANT_DIR)/zurna_hag.sv,$(RTL_FILES))
+TABLE_RESET_UNITS = $(filter %/chain_decoder.sv %/cal_lane.sv %/reg_file.sv,$(RTL_FILES))
+TABLE_RESET_MUTANT_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(TABLE_RESET_DESIGN_TOP) $(TABLE_RESET_UNITS)),\
+  $(TABLE_RESET_MUTANT_DIR)/$(notdir $(file)),$(file)))
 
-# The mutant clears the registers behind the table pins from reset_n again,
-# which falls with rst_n, between edges of clk.
+# The mutant clears the registers behind the table pins asynchronously from
+# reset_n again, which falls with rst_n, between edges of clk: the top takes
+# the table reset from reset_n, and the decoders, the lanes and the table
+# request take it at their clear pins.
 TABLE_RESET_SED := s/assign table_reset_n = test_mode ? rst_n : table_reset_stage\[1\];/assign table_reset_n = reset_n;/
+TABLE_RESET_PERL := s/always_ff \@\(posedge clk\) begin(\s+if \(!(\w*reset_n)\))/always_ff \@(posedge clk or negedge $$2) begin$$1/g
 
 .PHONY: check-table-reset
 
@@ -121,10 +126,15 @@ table_reset_build = rm -f $(1)/V$(TABLE_RESET_TOP) $(1)/run.log && \
 check-table-reset: $(TABLE_RESET_MODELS) $(RTL_FILES) tests/$(TABLE_RESET_TOP).sv
 	@mkdir -p $(TABLE_RESET_DIR)/rtl $(TABLE_RESET_MUTANT_DIR)
 	@sed "$(TABLE_RESET_SED)" $(TABLE_RESET_DESIGN_TOP) > $(TABLE_RESET_MUTANT_DIR)/zurna_hag.sv
+	@for file in $(TABLE_RESET_UNITS); do \
+	  perl -0pe '$(TABLE_RESET_PERL)' $$file > $(TABLE_RESET_MUTANT_DIR)/$$(basename $$file); done
 	@applied=yes; \
-	if cmp -s $(TABLE_RESET_DESIGN_TOP) $(TABLE_RESET_MUTANT_DIR)/zurna_hag.sv; then \
-	  applied=no; rm -f $(TABLE_RESET_MUTANT_DIR)/run.log; \
-	  echo "the mutation $(TABLE_RESET_MUTANT) changed nothing in $(TABLE_RESET_DESIGN_TOP)"; \
+	for file in $(TABLE_RESET_DESIGN_TOP) $(TABLE_RESET_UNITS); do \
+	  if cmp -s $$file $(TABLE_RESET_MUTANT_DIR)/$$(basename $$file); then \
+	    applied=no; echo "the mutation $(TABLE_RESET_MUTANT) changed nothing in $$file"; fi; \
+	done; \
+	if [ $$applied = no ]; then \
+	  rm -f $(TABLE_RESET_MUTANT_DIR)/run.log; \
 	else \
 	  echo "table reset on the mutant $(TABLE_RESET_MUTANT), building in the background"; \
 	  ( $(call table_reset_build,$(TABLE_RESET_MUTANT_DIR),$(TABLE_RESET_MUTANT_FILES)) && \
