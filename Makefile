@@ -201,7 +201,8 @@ signoff-layout: $(FINAL_DEF)
 # the whole sign-off and the project's own checks, from a clean checkout to GDS
 # `make -k -j2 signoff` runs the two side by side. Every own check runs even when an earlier one
 # fails, and the failed ones are listed at the end.
-OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views merge saturation table-reset expiry
+OWN_CHECKS := floorplan cells equiv scan reset topmetal2 antenna clocks views merge saturation table-reset \
+  table-reset-timing expiry
 .PHONY: signoff-layout signoff signoff-whole own-checks $(addprefix own-,$(OWN_CHECKS))
 
 own-floorplan:
@@ -228,6 +229,8 @@ own-saturation:
 	$(MAKE) check-counter-saturation
 own-table-reset:
 	$(MAKE) check-table-reset
+own-table-reset-timing: $(FINAL_DEF)
+	$(MAKE) check-table-reset-timing
 own-expiry:
 	$(MAKE) check-out-of-order-expiry
 
@@ -255,6 +258,28 @@ signoff-extra-rules: $(FINAL_GDS)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_RULES_DIR)/config/$(DESIGN).toml
 	grep -qx 'extra_rules = true' $(EXTRA_RULES_DIR)/config/$(DESIGN).toml
 	signoff run $(EXTRA_RULES_DIR)/config/$(DESIGN).toml --only drc -D build=$(BUILD) --out $(EXTRA_RULES_DIR)/run $(SIGNOFF_FLAGS)
+
+# The table reset to the table macros' pins on the final layout, with the clear arcs timed
+# (flow/table_reset_timing.tcl). Each corner is read in a session of its own, both side by side, and
+# each must end its report with a PASS line.
+TABLE_RESET_TIMING_DIR = $(BUILD)/checks/table_reset_timing
+.PHONY: check-table-reset-timing
+
+check-table-reset-timing: $(FINAL_DEF)
+	@mkdir -p $(TABLE_RESET_TIMING_DIR)
+	@rm -f $(TABLE_RESET_TIMING_DIR)/slow.rpt $(TABLE_RESET_TIMING_DIR)/fast.rpt
+	@for corner in slow fast; do \
+	  ( CORNER=$$corner TABLE_RESET_DIR=$(TABLE_RESET_TIMING_DIR) $(LAYOUT_RUN) \
+	    -log $(TABLE_RESET_TIMING_DIR)/$$corner.log flow/table_reset_timing.tcl > /dev/null 2>&1 ) & \
+	done; wait
+	@failed=""; for corner in slow fast; do \
+	  report=$(TABLE_RESET_TIMING_DIR)/$$corner.rpt; \
+	  grep -h '^[0-9]\.\|^FAIL\|corner' $$report 2>/dev/null | head -n 40; \
+	  if [ "$$(tail -n 1 $$report 2>/dev/null)" != "$$corner corner PASS" ]; then \
+	    failed="$$failed $$corner"; echo "$$corner corner: no PASS line, see $$report and $(TABLE_RESET_TIMING_DIR)/$$corner.log"; fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "check-table-reset-timing: PASS"; \
+	else echo "check-table-reset-timing: FAIL at$$failed"; exit 1; fi
 
 check-placed-cells: $(PLACE_DEF) $(BUILD)/lib/approved_cells.txt
 	$(PYTHON) scripts/check_cells.py $(PLACE_DEF) --approved $(BUILD)/lib/approved_cells.txt --list $(BUILD)/place/cells.txt
