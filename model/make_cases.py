@@ -1448,6 +1448,50 @@ def jumps_pushed_term(case, rng, pixels, start):
     jumps.release()
 
 
+# Start terms. With the window and lateness terms 2^32 ticks back, a holder's
+# bound is its start term alone. The holder's first hit leaves in the first
+# cycle in which the bound holds that term, so a term that is lost after that
+# cycle shows only in the holder's second hit and the reference chain's next
+# one. Both then wait until the holder times out, START_TIMEOUT cycles after
+# its last hit.
+START_TIMEOUT = 30
+START_GAP = 24
+START_ROUND = START_GAP + START_TIMEOUT + 20
+
+
+def start_terms(case, rng, pixels, start):
+    """Each chain in turn starts to hold at the time of the last point out, with the next hits at that time"""
+    jumps_begin(case, "start term of every chain, with the other terms far behind")
+    settings(case, reorder_window=0xFFFFFFFF, lateness_limit=0xFFFFFFFF, idle_timeout=START_TIMEOUT)
+    origin = start - case.cycle
+    sync_all(case, rng, origin)
+    case.wait(20)
+    prompt = (LONE_LATENCY, LONE_LATENCY + 5)
+    for reference, holders in ((CHAINS - 1, range(CHAINS - 1)), (0, [CHAINS - 1])):
+        settings(case, chain_enable=ALL_CHAINS & ~(1 << reference))
+        for holder in holders:
+            time = tile_clock(origin, case)
+            case.latency = prompt
+
+            # let a point at the round's time leave with no chain holding
+            hit(case, reference, time, rng.randrange(256), pixels[reference][0])
+            case.wait(START_GAP)
+
+            # The holder's first hit waits a cycle for the bound, then both leave back to back.
+            case.latency = (LONE_LATENCY + 1, LONE_LATENCY + 5)
+            hit(case, holder, time, rng.randrange(256), pixels[holder][1])
+            case.wait(1)
+            hit(case, holder, time, rng.randrange(256), pixels[holder][2])
+            case.wait(3)
+
+            # another chain's hit at the holder's bound
+            case.latency = prompt
+            hit(case, reference, time, rng.randrange(256), pixels[reference][3])
+            case.latency = (0, 0)
+            case.wait(START_ROUND - START_GAP - 4)
+    case.flags = 0
+
+
 # The stream leaves chain 5 out, so that 15 chains take turns and the 30 hits
 # sent past the output stage's depth are two on each.
 STREAM_CHAINS = [chain for chain in range(CHAINS) if chain != 5]
@@ -1645,6 +1689,7 @@ def limits():
     jumps_start_term(case, rng, pixels, 0x38_0000_0000)
     jumps_quiet_chain(case, rng, pixels, 0xC8_0000_0000)
     jumps_resuming_chain(case, rng, pixels, 0x68_0000_0000)
+    start_terms(case, rng, pixels, 0x28_0000_0000)
 
     check_within_contract(case, range(CHAINS))
     case.finish()
