@@ -324,19 +324,23 @@ logic samples a signal that a foreign reset changes at an arbitrary time. The
 minimum reset length of 200 ns covers four cycles of each clock, so the peer
 sees a level that falls in reset before the reset ends.
 
-The registers that form the table macros' enable, write enable and address
-(the chain decoders, the calibration lanes and the table request in
-``reg_file``) take a reset of their own, ``table_reset_n``: the core reset
-passed through two more ``clk`` flops without a reset. It asserts on an edge,
-one to two cycles after ``rst_n`` falls, so an assertion of ``rst_n`` never
-moves those pins inside the macros' setup and hold window, and the write in
-progress either completes at an edge or does not start. It releases two edges
-after the core reset, so those registers run from the fifth edge after
-``rst_n`` rises, the first edge whose inputs the interface accepts. A table
-request that waited through the reset starts no earlier than that, because
-it passes the request synchronizer after the core reset ends. Recovery and
-removal of its tree are timed against ``clk``. In test mode it follows
-``rst_n``, as the other resets follow their ports.
+The registers that form the table macros' enable, write enable, read enable
+and address (the chain decoders, the calibration lanes and the table start and
+request in ``reg_file``) take a reset of their own, ``table_reset_n``, as a
+synchronous reset. It is the core reset passed through two more ``clk`` flops
+without a reset. Its assertion and its release are data paths into those
+registers, timed like any other, so those registers and the macros' pins
+change only at ``clk`` edges, on timed paths, and an assertion of ``rst_n``
+never moves the pins inside the macros' setup and hold window. The registers
+clear at the third or fourth edge after ``rst_n`` falls, and the write in
+progress either completes at an edge or does not start. ``core_request``,
+which the core reset clears at once, reaches the table request only through
+the ``table_start`` register, which samples it alone, so the request, its
+lane, index and data load together or not at all. The registers run from the
+fifth edge after ``rst_n`` rises, the first edge whose inputs the interface
+accepts. A table request that waited through the reset starts later, because
+it passes the request synchronizer after the core reset ends. In test mode
+``table_reset_n`` follows ``rst_n``, as the other resets follow their ports.
 
 In test mode each ``reset_sync`` output follows its port, and every clock gate
 is open. Scan replaces every flop with ``sg13g2_sdfrbpq_1``. There are 32
