@@ -11,57 +11,65 @@ the pins, and what the block leaves to the chip. The ports and registers are
 specified in *Zurna-HAG interface*, and the floorplan in *Zurna-HAG
 floorplan*.
 
-The block is released as 1.3. Every figure on this page comes from the final
+The block is released as 1.4. Every figure on this page comes from the final
 layout of release 1.1 (commit c8c8294, signed off at commit 1311f2f, runs/010)
-unless it is named as release 1.0's or 1.3's. Release 1.3 keeps release 1.1's
+unless it is named as release 1.0's or 1.4's. Release 1.4 keeps release 1.1's
 outline, pins, pin order, supplies, clocks and port budgets, so those figures
 still describe it, and its own sign-off figures are in its run record
-(runs/015). Release 1.0, a larger block of the same function (2263.20 x
+(runs/016). Release 1.0, a larger block of the same function (2263.20 x
 3364.20 um), is the layout of commit d5220a9 (runs/007), and its views are in
 ``views/`` of that commit.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is laid out anew from the sources, which hold every change since
+Release 1.4 is laid out anew from the sources, which hold every change since
 release 1.1: the register ``output_peak`` at 0x0028, the spare cells, the
-expiry of kept times (*Zurna-HAG interface*, Kept times) and the table reset
-that asserts on a clock edge (*Zurna-HAG interface*, Resets). ``make final
-gds`` builds its layout into ``build/final``, and ``make views`` copies its
-views to ``views/``. This is what changes for you:
+expiry of kept times (*Zurna-HAG interface*, Kept times) and the synchronous
+table reset (*Zurna-HAG specification*, Clocks and resets). ``make final gds``
+builds its layout into ``build/final``, and ``make views`` copies its views to
+``views/``. This is what changes for you:
 
 .. list-table::
    :header-rows: 1
 
    * - View or item
-     - Release 1.3 against releases 1.1 and 1.2
+     - Release 1.4 against releases 1.1 to 1.3
    * - Register map
-     - As release 1.2: 0x0028 reads the peak of the output stage's count,
-       and a write of any value restarts it. Release 1.1 reads 0x0028 as 0.
+     - As releases 1.2 and 1.3: 0x0028 reads the peak of the output stage's
+       count, and a write of any value restarts it. Release 1.1 reads 0x0028
+       as 0.
    * - Behaviour
      - The merge and the out-of-order flag stay right after the tile time
-       moves past 2\ :sup:`39` ticks, and a reset during a table write can no
-       longer change another table word. The decoders, lanes and table
-       request leave reset two edges after the rest of the core, at the fourth
-       edge after ``rst_n`` rises, as the interface has always allowed.
+       moves past 2\ :sup:`39` ticks, as in release 1.3. An assertion of
+       ``rst_n`` during a table write never changes another table word,
+       because the registers that drive the table macros take the table reset
+       synchronously and the macros' pins change only at clock edges, on
+       timed paths. In releases 1.1 to 1.3 the reset reached those pins
+       through the registers' clear pins, so such a write could go to another
+       word. Those registers leave reset at the fourth edge after ``rst_n``
+       rises, as the interface has always allowed, and a table access takes
+       one more core cycle than in release 1.3.
    * - Outline, pins and pin order
      - Unchanged: ``zurna_hag_pins.csv`` is byte for byte release 1.1's, and
        ``zurna_hag.lef`` differs only in the antenna gate areas of some input
        pins
    * - Timing models
-     - New files. The clock insertion of ``clk`` in the slow model is 1.781
-       ns early and 2.473 ns late (2.399 ns late in release 1.1), and the
-       models agree with flat timing within 9.99 ps
+     - New files. The clock insertion of ``clk`` in the slow model is 1.698
+       ns early and 2.292 ns late (2.473 ns late in release 1.3, 2.399 ns in
+       release 1.1), and the models agree with flat timing within 10.08 ps
    * - SDC of each mode
-     - New files. The port budgets refer to another register at the mean
-       clock arrival (``u_merge.g_node[4].u_node.slot[0][5]``)
+     - New files. The port budgets of ``clk`` refer to another register at the
+       mean clock arrival (``u_reg_file.group_value[3][24]``)
    * - Netlist, GDS and SPEF
      - New files from the new placement and routing
    * - Spare cells
-     - 294 sets over the core, as in release 1.2, placed with the logic
-       (*Zurna-HAG floorplan*, Spare cells)
+     - 294 sets over the core, as in releases 1.2 and 1.3, placed with the
+       logic (*Zurna-HAG floorplan*, Spare cells)
 
-Release 1.2 was an ECO on the final layout of release 1.1. Its views are in
+Release 1.3 was laid out at commit 30ff31d and signed off at commit fd3f106
+(runs/015), and its views are in ``views/`` of that commit. Release 1.2 was an
+ECO on the final layout of release 1.1. Its views are in
 ``views/release-1.2``, and its layout is built at commit 98935d4 (runs/013,
 runs/014).
 

@@ -251,6 +251,11 @@ failed: none``):
    * - ``check-table-reset``
      - RTL, and a mutant with an asynchronous table reset
      - RTL passes, the mutant fails
+   * - ``check-table-reset-timing``
+     - Final database, both corners, with clear arcs
+     - 229 registers reached, no path through a clear arc or from a reset
+       port; worst +0.670 ns setup at slow and +0.211 ns hold at fast into
+       the table macros
    * - ``check-out-of-order-expiry``
      - RTL, and a mutant whose last released time never expires
      - RTL passes, the mutant fails
@@ -627,31 +632,69 @@ Table pins in reset
 -------------------
 
 *Zurna-HAG interface*, Resets, keeps the table contents through ``rst_n``.
-The registers that form the table macros' ``A_MEN``, ``A_WEN`` and
-``A_ADDR`` (chain decoders, calibration lanes and the table request) take a
-reset that asserts on a ``clk`` edge, so a reset between edges cannot move
-those pins inside the macros' setup and hold window. RTL simulation cannot
-show a corrupted word, so ``make check-table-reset`` (``tests/table_reset_tb.sv``)
-checks the pins. It writes 64 table words, one in each of the eight lanes at
+The registers that form the table macros' ``A_MEN``, ``A_WEN``, ``A_REN`` and
+``A_ADDR`` (chain decoders, calibration lanes, and the table start and request
+in ``reg_file``) take the table reset as a synchronous reset, so the macros'
+pins change only at ``clk`` edges, on paths that the sign-off times. Two own
+checks cover this, one in RTL simulation and one on the final layout.
+
+``make check-table-reset`` (``tests/table_reset_tb.sv``) checks the pins in
+RTL simulation. It writes 64 table words, one in each of the eight lanes at
 each of eight offsets of the fall of ``rst_n`` before the edge that closes the
 write cycle (0.1, 0.2, 0.3, 0.5, 1.0, 2.5, 4.5 and 7.5 ns), and fails on any
 change of ``A_MEN``, ``A_WEN`` or ``A_ADDR`` of any table macro between
 edges. It also reads back each written word and its neighbours after each
-reset. The target runs a mutant whose table reset is asynchronous again.
+reset. The target also runs a mutant whose decoders, lanes and table request
+take ``reset_n`` at their clear pins, as release 1.2 did. Zero-delay
+simulation cannot see a change that reaches the pins late through the
+layout's delays, so it cannot tell a clear pin driven on an edge from a
+synchronous reset.
+
+``make check-table-reset-timing`` (``flow/table_reset_timing.tcl``) times the
+table reset on the final layout, at each corner in a session of its own, with
+the timer's clear and preset arcs turned on, which the sign-off leaves off. It
+fails on any of the following:
+
+- a path of negative setup or hold slack from ``table_reset_stage[1]``, the
+  table reset's source, to any endpoint (a table macro's pin through a clear
+  arc, or a data or clear pin of a register that the reset reaches);
+- a path of negative slack from those registers to a table macro's input pin;
+- a table macro whose ``A_MEN``, ``A_WEN``, ``A_REN`` or any ``A_ADDR`` bit
+  neither kind of path reaches;
+- any path from ``rst_n`` or ``reg_rst_n`` through clear arcs into a table
+  macro's pin, or into an input of the 666 registers and 16 clock gates whose
+  outputs reach those pins, since such a path has no edge to be timed against;
+- a missing database, macro, source or report line.
+
+Paths into scan inputs are counted and not judged, because ``scan_en`` holds
+every scan flop on its functional input in this mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-   * - RTL of commit 545da7d
+     - ``check-table-reset``
+     - ``check-table-reset-timing``
+   * - Release 1.2's RTL (commit 545da7d)
      - Fails, 64 pin changes between edges, such as ``lane 0 macro pins
        changed at 123550.68125 ns, 7.71250 ns after the edge at 123542.96875
        ns``
-   * - RTL of commit 8412e65 and later
+     - Not run
+   * - Release 1.3 (RTL of commit 8412e65, layout of commit 30ff31d)
      - Pass, 1,678 pin changes checked, 64 of them with ``rst_n`` low
-   * - Mutant with ``table_reset_n`` taken from ``reset_n``
+     - Fails at both corners. At the slow corner 96 paths from
+       ``table_reset_stage[1]`` reach the macros' pins through clear arcs,
+       the worst at -3.346 ns (lane 1, ``A_ADDR[6]``). At both corners 50
+       paths run from ``rst_n`` through the clear pin of ``core_request``
+       into ``table_request`` and ``table_index``.
+   * - Release 1.4 (RTL of commit 66692e5)
+     - Pass, 1,678 pin changes checked, 64 of them with ``rst_n`` low
+     - Pass at both corners (layout of the sources at commit 2d4a767): 229
+       registers reached, no path through a clear arc, worst +0.670 ns setup
+       at slow and +0.211 ns hold at fast into the macros' pins
+   * - Mutant with the clear pins on ``reset_n``
      - Fails, 64 pin changes between edges
+     - Not run
 
 Open items
 ----------
