@@ -5,19 +5,19 @@ zurna_hag,bench_lost_hits,0
 zurna_hag,bench_sp_per_cycle,1
 zurna_hag,bench_window_end_ns,104195
 zurna_hag,bench_window_start_ns,54976.6
-zurna_hag,cell_area_um2,3.14705e+06
+zurna_hag,cell_area_um2,3.1295e+06
 zurna_hag,core_area_um2,6.43555e+06
 zurna_hag,die_area_um2,6.75239e+06
-zurna_hag,excepted_endpoints,20924
+zurna_hag,excepted_endpoints,21122
 zurna_hag,exceptions,18
-zurna_hag,hold_slack_ns,0.125186
+zurna_hag,hold_slack_ns,0.113049
 zurna_hag,max_delays_ns,27.8125
 zurna_hag,period_ns,7.8125
-zurna_hag,power_mw,95.2215
-zurna_hag,setup_slack_ns,0.147958
-zurna_hag,synth_cells,145446
-zurna_hag,timed_endpoints,122640
-zurna_hag,wire_length_um,1.07203e+07
+zurna_hag,power_mw,95.2105
+zurna_hag,setup_slack_ns,0.270315
+zurna_hag,synth_cells,145862
+zurna_hag,timed_endpoints,122286
+zurna_hag,wire_length_um,1.05648e+07
 zurna_hag-peak,bench_cycles,19839
 zurna_hag-peak,bench_latency_cycles,20
 zurna_hag-peak,bench_lost_hits,0
