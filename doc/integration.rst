@@ -190,8 +190,8 @@ design, at the same corner, with the same SPEF and constraints. Flat timing is
 taken without clock reconvergence pessimism removal, because a model arc
 starts at the ``clk`` pin and can take no credit from the register that the
 port budgets refer to. Setup and hold must agree within 1 ps, and clock to
-output within 0.5% of the arc. On the final layout of release 1.3 (run of
-commit 39fc3ed) all 1,447 pins and 1,488 shapes matched, and the largest
+output within 0.5% of the arc. On the final layout of release 1.4 (run of
+commit 0157fe9) all 1,447 pins and 1,488 shapes matched, and the largest
 differences, model less flat, were (release 1.1's, run of commit 6b65c1d, in
 brackets):
 
@@ -204,20 +204,20 @@ brackets):
      - Fast
    * - Setup
      - 2,422
-     - -0.02 ps (-0.02)
      - +0.02 ps (-0.02)
+     - -0.02 ps (-0.02)
    * - Hold
      - 2,422
-     - +0.02 ps (-0.02)
-     - +0.01 ps (+0.01)
+     - -0.02 ps (-0.02)
+     - -0.02 ps (+0.01)
    * - Clock to output, late
      - 324
-     - +9.99 ps, ``sp_data[6]``, 5.919 ns (+10.67)
-     - +3.35 ps (+3.33)
+     - +10.08 ps, ``sp_data[7]``, 6.074 ns (+10.67)
+     - +3.63 ps (+3.33)
    * - Clock to output, early
      - 324
-     - -3.70 ps, ``sp_data[89]``, 3.113 ns (-3.77)
-     - -1.63 ps (-1.64)
+     - -3.65 ps, ``sp_data[14]``, 3.288 ns (-3.77)
+     - -1.70 ps (-1.64)
 
 The model lumps each output's wire into its load, which puts the
 clock-to-output arcs up to 0.2% off flat timing. The 66 ports under

@@ -195,10 +195,10 @@ shipped flags only the first.
 Results
 -------
 
-On the final layout of release 1.3 (commit 30ff31d), in ``make -k -j2
-signoff THREADS=4`` from a clean checkout of commit 39fc3ed, beside the
-sign-off with ``--record`` (runs/015), every check passed (``own checks
-failed: none``):
+On the final layout of release 1.4 (the sources of commit 2d4a767), in ``make
+-k -j2 signoff THREADS=4`` from a clean checkout of commit 0157fe9, beside the
+sign-off with ``--record`` (runs/016), every check passed (``own checks
+failed: none``), and again in the release run at commit 9608c53:
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +212,11 @@ failed: none``):
        chains of 828 or 829 flops
    * - ``check-cells``
      - Final DEF
-     - 369,144 instances of 57 cells, every one approved, fill, ties,
+     - 365,681 instances of 57 cells, every one approved, fill, ties,
        spares and diodes included
    * - ``equiv-final``
      - Final netlist
-     - Equivalent with ``scan_en`` at 0, in 39 s
+     - Equivalent with ``scan_en`` at 0, in 42 s
    * - ``scan-shift``
      - Final netlist
      - 32 chains pass after 3,459 cycles, chains 0 to 30 of 828 or 829
@@ -233,13 +233,13 @@ failed: none``):
        gate over a ratio
    * - ``check_clocks.py``
      - Final database, both modes and corners
-     - Insertion 2.852 ns at slow, port registers within 109 ps, SRAM clock
-       pins leading by 0.396 to 0.516 ns at slow and 0.153 to 0.217 ns at
+     - Insertion 2.662 ns at slow, port registers within 61 ps, SRAM clock
+       pins leading by 0.386 to 0.460 ns at slow and 0.147 to 0.192 ns at
        fast
    * - ``handoff-check``
      - Hand-off views and final layout
      - 1,447 pins equal to the DEF's; setup and hold arcs within 0.02 ps,
-       clock-to-output arcs within 9.99 ps late and 3.70 ps early of flat
+       clock-to-output arcs within 10.08 ps late and 3.65 ps early of flat
        timing
    * - ``check-merge-node-equiv``
      - Merge node against that of release 1.0
@@ -260,8 +260,9 @@ failed: none``):
      - RTL, and a mutant whose last released time never expires
      - RTL passes, the mutant fails
 
-Release 1.1's results, on the layout of commit c8c8294, are in runs/010, and
-release 1.0's, on the layout of commit d5220a9, in runs/007.
+Release 1.3's results, on the layout of commit 30ff31d, are in runs/015,
+release 1.1's, on the layout of commit c8c8294, in runs/010, and release
+1.0's, on the layout of commit d5220a9, in runs/007.
 
 Each check was then run once on a bad input made for it.
 
@@ -368,6 +369,38 @@ and the draw stay as they are. Since commit 7b6c986 a new phase of
        bridge
      - Equivalent within the register protocol, see below
 
+The draw follows the RTL. On the RTL of release 1.4 (commit 66692e5) it
+names the same five survivors, 25 and 100 under new numbers, and two new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 1, 109
+     - As above
+     - Killed by ``make check-counter-saturation``
+   * - 16, 25
+     - ``data_out`` of the request synchronizer and ``increment`` of counter
+       4 of chain 0 lose their reset (25 was 26)
+     - Equivalent within the reset rules
+   * - 29
+     - ``start_expired`` stuck at 1 in the valid bit of the start term of
+       reorder buffer 3
+     - Killed by the start-term phase of ``test=limits`` since commit
+       0157fe9, see below
+   * - 100
+     - ``~request_level`` stuck at 0 in ``request_rise`` (was 101)
+     - Equivalent within the register protocol
+   * - 107
+     - ``table_start`` inverted as the load condition of ``table_index`` and
+       ``table_wdata``
+     - Equivalent within the register protocol, see below
+
+The record and release runs of release 1.4 (commits 0157fe9 and 9608c53)
+catch 27 of 30 and 17 of 20 in control logic.
+
 **Lost resets.** Each of the two registers is loaded at every ``clk`` edge
 from registers or inputs that are themselves held in reset (the chain events
 and the request level of the register side). *Zurna-HAG interface*, Resets,
@@ -389,6 +422,26 @@ Register port, requires ``reg_write``, ``reg_addr`` and ``reg_wdata`` to hold
 while ``reg_req`` is high, and a reload needs the sampled request high, so
 every reload takes the values that are already held. Only a requester that
 breaks the handshake could tell the mutant apart.
+
+**Table start.** Mutant 107 loads ``table_index`` and ``table_wdata`` from
+the bridge in every cycle except that of ``table_start``, instead of only in
+that cycle. The bridge loads ``core_address`` and ``core_wdata`` at the edge at
+which ``core_request`` rises, one edge before ``table_start``, and holds them
+until the next request starts, which waits for ``core_done`` at the end of the
+table access. The mutant therefore holds the same index and data through the
+whole access, and only reloads them once no access is pending.
+
+**Start term.** Mutant 29 keeps the start term of reorder buffer 3 valid only
+in the first cycle of holding. The holder's first hit leaves in that cycle, so
+a test that needs the start term for one hit, as every test before did, cannot
+tell the mutant apart. A phase at the end of ``test=limits`` sets
+``reorder_window`` and ``lateness_limit`` to 0xFFFFFFFF, so that a holder's
+bound is its start term alone, and takes each chain in turn as the holder. A
+reference chain's point at time T leaves first, the holder then sends two hits
+at T, and the reference chain one more. All four must leave within 20 cycles.
+On the RTL they take 15, 16, 16 and 15 cycles. With the mutation in buffer 3,
+``limits`` fails with 2 errors (``point 18461 took 45 cycles, allowed 16 to
+20``), and with it in every buffer with 32.
 
 **Counter saturation.** A counter stops only when its value is 0xFFFFFFFF,
 after 2\ :sup:`32` events, which no testbench run of the sign-off reaches, and
