@@ -31,7 +31,10 @@ of ``signoff.csv``, which run 18 wrote. From run 21 on, the rows are those of
 release 1.3, laid out from the sources (runs/015); run 23 wrote the
 ``zurna_hag`` rows of ``signoff.csv`` that it is held to. The kit's extra DRC
 rules on its GDS ran at af532de (862 rules, 0 markers), and CI at 95fcda1
-passed 20 of 20 steps in 22 minutes; neither has a row (runs/015).
+passed 20 of 20 steps in 22 minutes; neither has a row (runs/015). From run
+25 on, the rows are those of release 1.4, the synchronous table reset
+(runs/016); run 26 wrote the ``zurna_hag`` rows of ``signoff.csv`` that run
+27 was held to. Its extra DRC rules and CI have no row (runs/016).
 
 .. list-table::
    :header-rows: 1
@@ -296,4 +299,41 @@ passed 20 of 20 steps in 22 minutes; neither has a row (runs/015).
      - 0
      -
      - Release run of release 1.3 (runs/015): SIGNOFF PASS with the release
+       bars, 32 checks, record 21 of 21; own checks failed: none
+   * - 25
+     - 2d4a767
+     - final
+     - 145,874
+     - +0.102
+     - 0
+     - +0.096
+     - 167
+     - 0
+     - 4,369,860
+     - Layout of release 1.4, the synchronous table reset, no SRAM clock
+       feed moved (runs/016)
+   * - 26
+     - 0157fe9 (layout of run 25)
+     - sign-off
+     - 145,862
+     - +0.270 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 167
+     - 0
+     -
+     - Record run of release 1.4 (runs/016): SIGNOFF PASS, 31 checks,
+       ``zurna_hag`` rows of ``signoff.csv`` written; own checks failed: none;
+       95.2 mW
+   * - 27
+     - 9608c53 (layout of run 25)
+     - sign-off
+     - 145,862
+     - +0.270 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 167
+     - 0
+     -
+     - Release run of release 1.4 (runs/016): SIGNOFF PASS with the release
        bars, 32 checks, record 21 of 21; own checks failed: none
