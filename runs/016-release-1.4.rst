@@ -269,3 +269,22 @@ equals the record run's.
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS zurna_hag: 32 passed; not applicable: frozen, levels
    own checks failed: none
+
+CI
+--
+
+A clean clone of 079f9be ran ``.ci/run`` with an empty HOME on this machine,
+beside the kit's extra DRC rules on two cores. CI now also runs the table
+reset timing check on the final layout. The final DEF and the synthesized
+netlist are byte for byte those of the record and release runs.
+
+.. code-block:: text
+
+   22:40:50 passed  table reset timing in 14 s
+   22:42:04 passed  signoff function in 506 s
+   22:44:58 passed  signoff early in 647 s
+   22:57:01 passed  signoff layout in 985 s
+   22:57:01 memory: 35.9 GB available at the start, 19.6 GB at least, 14.8 GB in CI at most
+   ci: 21 passed, 0 failed
+
+It took 23 minutes.
