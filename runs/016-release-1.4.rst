@@ -288,3 +288,23 @@ netlist are byte for byte those of the record and release runs.
    ci: 21 passed, 0 failed
 
 It took 23 minutes.
+
+The kit's extra DRC rules
+-------------------------
+
+``make signoff-extra-rules SIGNOFF_FLAGS="-j 2"`` ran at e728813 in the
+checkout that built the layout of run 25, on its GDS (SHA-256
+3deb45eb3df6eca1), beside the record run, the release run and CI, with a
+raised OOM score. The GDS that the sign-off read in the clean clone (SHA-256
+8068e7362a9dd0db) is the same layout: the two files differ in 2,388 bytes,
+all of them in the time fields of the BGNLIB and BGNSTR records, and their
+22,331,015 records are otherwise equal. The GDS merge writes the time of its
+run there. It took 9,331 s (156 minutes):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 9331 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+It ran 862 KLayout rules, and the four marker databases hold 0 items.

@@ -9,28 +9,26 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 
 ![Routed layout](doc/images/layout.png)
 
-*The routed layout of release 1.3, commit 30ff31d, without rails and vias (`make picture-final`).*
+*The routed layout of release 1.4, the sources of commit 2d4a767, without rails and vias (`make picture-final`).*
 
-The block is **released as 1.3**, signed off with the release bars at commit
-fd3f106 (runs/015). Release 1.3 is release 1.2 with two repairs, laid out
-anew from the sources:
+The block is **released as 1.4**, signed off with the release bars at commit
+9608c53 (runs/016). Release 1.4 is release 1.3 with one repair, laid out anew
+from the sources:
 
-- **Kept times expire.** Each chain's newest hit time, the pushed and start
-  terms of its bound, the output stage's last released time and the four
-  triggers now stop counting by the time they lie 2^37 ticks behind the
-  newest sync time (*Zurna-HAG interface*, Kept times). The merge and the out-of-order
-  flag therefore stay right however far the tile time moves, as long as it
-  moves less than 2^38 ticks from one sync to the next.
-- **Table pins move only at clock edges.** The registers that form the table
-  macros' enable, write enable and address reset on a clock edge, two edges
-  after the core's reset, so an assertion of `rst_n` during a table write can
-  no longer write into another table word (*Zurna-HAG interface*, Resets).
+- **Table pins move only on timed paths.** The registers that form the table
+  macros' enable, write enable, read enable and address take the table reset
+  as a synchronous reset, so the reset reaches the macros' pins only through
+  `clk` edges, on paths that the sign-off times. In release 1.3 it reached
+  them through the registers' clear pins, untimed, up to 3.3 ns after the
+  next edge's setup limit, and a core reset during a table write could still
+  write another table word. `core_request`, which the core reset clears
+  between edges, now reaches the table request through a register of its own
+  (*Zurna-HAG specification*, Clocks and resets).
 
-The sources now hold `output_peak` and the spare cells of release 1.2, and
-`make` builds release 1.3. The outline, the pins and the pin order are those
-of releases 1.1 and 1.2, and the abstract differs from theirs only in the
+`make` builds release 1.4. The outline, the pins and the pin order are those
+of releases 1.1 to 1.3, and the abstract differs from theirs only in the
 antenna gate areas of some pins; the placement is new (*Zurna-HAG integration
-notes*, Release 1.3).
+notes*, Release 1.4).
 
 ## Releases
 
@@ -40,13 +38,14 @@ notes*, Release 1.3).
 | 1.1 | 1311f2f (sign-off), c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns | +0.113 ns | 92.5 mW |
 | 1.2 | 98935d4 (sign-off), ECO on the layout of c8c8294 | the same | 1.1's, with 4,387 cells added (3,822 of them spare and tie cells) and 178 removed | 144,656 | +0.261 ns | +0.113 ns | 92.6 mW |
 | 1.3 | fd3f106 (sign-off), 30ff31d (layout) | the same | 2,760,786 um2 | 145,446 | +0.148 ns | +0.125 ns | 95.2 mW |
+| 1.4 | 9608c53 (sign-off), 2d4a767 (layout sources) | the same | 2,762,698 um2 | 145,862 | +0.270 ns | +0.113 ns | 95.2 mW |
 
 Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
 floorplan* does. Slack is setup at the slow corner and hold at the fast
 corner in the functional mode, and power is over the workload window at the
 typical corner, all from the release sign-off of each. The 1.1 target of at
 most 2,782,000 um2 (15% below 1.0) is met by 33,253 um2 (runs/008); release
-1.3 holds 2,760,786 um2 in the same outline.
+1.4 holds 2,762,698 um2 in the same outline.
 
 To rebuild each release, work in a clean checkout beside the locked limits:
 
@@ -64,11 +63,108 @@ To rebuild each release, work in a clean checkout beside the locked limits:
   `tools/peak.mk`, `signoff/zurna_hag_peak.toml`) and the views in
   `views/release-1.2` stay in the tree, outside the build and CI, and run at
   that commit only.
-- **1.3:** from commit 30ff31d on, `make final gds` builds the layout of
-  release 1.3 into `build/final`, and `make views` its views into `views/`.
+- **1.3:** check out commit fd3f106 and run `make final gds`; `make views`
+  writes its views into `views/`.
+- **1.4:** from commit 2d4a767 on, `make final gds` builds the layout of
+  release 1.4 into `build/final`, and `make views` its views into `views/`.
 
 `make -k -j2 signoff THREADS=4` builds the layout and signs it off
 (`signoff/zurna_hag.toml`) beside the own checks.
+
+## Release 1.4: targets and results
+
+Figures are from the runs named in the last column: the record run at
+0157fe9 and the release run at 9608c53 (runs/016), both on the layout of the
+sources of commit 2d4a767, and the flow's own reports of that layout. Timing
+is at the slow corner in the functional mode unless named, with 5% derates and
+0.23 ns setup uncertainty.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Table pins in reset | *Zurna-HAG interface*, Resets: `rst_n` keeps the table contents | `make check-table-reset-timing`, both corners, clear arcs timed: 229 registers reached synchronously, no path through a clear pin or from a reset port into the table macros or their drivers, worst +0.670 ns setup (slow) and +0.211 ns hold (fast) into the macros; on the layout of release 1.3 it fails (-3.346 ns through clear arcs, 50 paths from `rst_n`). `make check-table-reset`: no table pin moves between edges, and its mutant with clear pins fails with 64 | own checks 0157fe9 and 9608c53 |
+| Start term | *Zurna-HAG interface*, Bound | the start-term phase of `test=limits` passes, and fails with 2 errors on mutant 29 | 0157fe9 |
+| Kept times, `output_peak` | as release 1.3 | `test=limits`, `test=counters` and `make check-out-of-order-expiry` pass | 0157fe9 |
+| Core clock, setup | 7.8125 ns (128 MHz) | +0.270 ns sign-off (+0.102 ns flow); slack 39 of 39 items met, every mode and corner | sign-off 0157fe9; flow 2d4a767 |
+| Hold, fast corner | met; SRAM inputs and the SRAM clock lead above 0.1 ns | +0.113 ns sign-off in both modes, so every SRAM input is at least 0.113 ns; SRAM clock lead 0.147 to 0.192 ns at fast, 0.386 to 0.460 ns at slow (`check_clocks.py`) | sign-off 0157fe9; flow 2d4a767 |
+| Shift mode | 40 ns | setup +1.378 ns at slow, hold +0.113 ns at fast (sign-off) | 0157fe9 |
+| Clock insertion, port skew, clock slew | at most 3.0 ns; within 300 ps; 150 ps | 2.662 ns (`clk`), SRAM pins 2.156 ns (flow); port skew 98 ps (`clk`); clock slew 94.4 ps (sign-off clocks 16 of 16) | flow 2d4a767; sign-off 9608c53 |
+| Throughput, latency | 1 point per cycle; 20 cycles | 1.0, 0 hits lost; 20 (sign-off goals) | 0157fe9 |
+| Outline | die at most 6,752,395 um2 | 2131.68 x 3167.64 um (6,752,394.8 um2), the outline, pins and pin order of release 1.1 | 0157fe9 |
+| Size | about 105,000 instances | 145,862 synthesized cells (sign-off), 186,372 placed cells without fill | 9608c53 |
+| Static IR drop | at most 3% per rail | 0.058% on `VDD`, 0.0758% on `VSS` | 9608c53 |
+| Power | recorded | 95.2 mW over the workload window (internal 74.3, switching 20.9, leakage 0.04; clock network 26.4) | 9608c53 |
+| Cell list | approved cells only, spares and ties counted | 365,681 instances of 57 cells in the final DEF, fill, ties, spares and diodes included, all approved; a planted removed cell is caught (sign-off faults) | 0157fe9 |
+| Spare cells | a set within 250 um of every register (*Zurna-HAG floorplan*, Spare cells) | 294 sets of 10 cells and 3 ties; every scan register within 157.6 um of a spare flop | 2d4a767 |
+| Routing, antennas | clean | 0 router violations, routing 6 of 6, antenna pass; own antenna check of the GDS 0 items; 167 global-route edges over their adjusted capacity, none short of real tracks | 0157fe9; flow 2d4a767 |
+| DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | 0157fe9; extra rules e728813 |
+| Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6; own check of the final netlist equivalent in 42 s | 0157fe9 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.2% branches; 27 of 30 and 17 of 20 | 0157fe9 |
+| Scan | every chain shifts | 32 chains pass, core chains of 828 or 829 flops | 0157fe9 |
+| Hand-off views | rebuilt from the layout | sign-off rebuilt 6 of 6 against `views/`; pins equal to the DEF's, pin order as release 1.1's; setup and hold arcs within 0.02 ps, clock to output within 10.08 ps of flat timing | 0157fe9 |
+
+## Release 1.4
+
+- **Layout:** `make final gds THREADS=8` from the sources of commit 2d4a767,
+  with the flow of release 1.3 unchanged (runs/016). A clean checkout built the
+  same final DEF byte for byte.
+- **Record:** `make -k -j2 signoff THREADS=4 SIGNOFF_FLAGS="--record -j 8"` in
+  a clean checkout of 0157fe9 beside the locked limits: SIGNOFF PASS, 31
+  checks passed (frozen, levels and record not applicable), own checks
+  failed: none, 52 minutes with the layout; it wrote the `zurna_hag` rows of
+  `runs/signoff.csv` (committed in 9608c53).
+- **Sign-off:** `make -k -j2 signoff THREADS=4 SIGNOFF_FLAGS="--release -j 8"`
+  in the same checkout at 9608c53: SIGNOFF PASS, 32 checks passed with lock,
+  rebuilt, goals, faults and record judged (record 21 of 21), frozen and
+  levels not applicable, own checks failed: none, 35 minutes.
+- **Own checks,** in both runs: those of release 1.3 and the new table reset
+  timing on the final layout (`make check-table-reset-timing`).
+- **The kit's extra DRC rules,** in a run of their own (`make
+  signoff-extra-rules SIGNOFF_FLAGS="-j 2"`, `--only drc` of the copy of the
+  configuration with `extra_rules` set), on the GDS of the same layout built
+  in this checkout, beside the record and release runs and CI: 862 rules, 0
+  markers, SRAMs as black boxes, density not run, 156 minutes. That GDS
+  differs from the signed-off one only in the time stamps of its library and
+  cell headers (runs/016).
+
+Closed for release 1.4: the table reset taken synchronously by every register
+that forms the table macros' pins, and `core_request` registered before it
+loads a table request; the own check that times the table reset on the
+layout, through clear arcs, at both corners, seen to fail on release 1.3; the
+mutant of `make check-table-reset` brought back to clear pins; a phase of
+`test=limits` for the start term after its first cycle, which kills the new
+survivor 29; the new layout in the outline, pins and pin order of release 1.1;
+the views at 1.4; the record and release runs with the own checks; and CI
+within its aim of 30 minutes, 21 of 21 steps in 23 minutes on a clean
+checkout of 079f9be with an empty HOME, its layout byte for byte the release
+one (runs/016).
+
+Open:
+
+- **Synthesis.** One clean CI clone of 5249143 synthesized another netlist
+  from the same inputs (144,479 cells), and that layout missed the SRAM clock
+  lead; later syntheses, and the clean checkout of release 1.4, gave the
+  netlist of their sources (runs/012). The cause was not found.
+- **Bench time.** The twelve runs take 34.8 s together in Verilator here
+  (33.6 s of simulation in the sign-off), against the sign-off's guidance of
+  40 s for gate-level and mutant runs.
+- **Kept-time tests and expiry,** as in release 1.3: scenario B is judged by
+  the latency after each move, hits that wait inside the block while the tile
+  time moves by 2^39 ticks are compared as they are, and a sync that moves the
+  tile time backwards is not covered by the expiry.
+- **Metastability at the table start.** `table_start` samples
+  `core_request` alone as the core reset clears it, and so acts as a one-flop
+  synchronizer for that event; its output is allowed a whole cycle to settle
+  before it loads the request. This is argued, not simulated.
+- **GDS time stamps.** The GDS merge writes the time of the run into the
+  library and cell headers, so two builds of one layout differ in those bytes
+  alone (22,331,015 records compared between the two builds of release 1.4).
+- **Release 1.1's open items still apply:** no density check or fill, SRAMs
+  as black boxes in DRC and LVS, static IR drop without glitch power,
+  145,862 synthesized cells against about 105,000 planned, and 9 of 1,112
+  hits dropped under contention, each counted.
+- **Mutants.** Survivors 1 and 109 are killed by the counter saturation
+  check, and 16, 25, 100 and 107 are argued equivalent (*Zurna-HAG
+  verification*, Surviving mutants).
 
 ## Release 1.3: targets and results
 
@@ -81,7 +177,7 @@ the slow corner in the functional mode unless named, with 5% derates and
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Kept times | *Zurna-HAG interface*, Kept times: the merge and the out-of-order flag stay right after the tile time moves past 2^39 ticks | `test=limits` (scenarios A, C, D) and `test=counters` (B) pass, and fail on the RTL before the repair with 815 and 292 errors; `make check-out-of-order-expiry` (E) passes, 300 of 300 points unflagged, and fails before the repair and on its mutant with 150 flagged | 200a82f; own checks 39fc3ed |
-| Table pins in reset | *Zurna-HAG interface*, Resets: `rst_n` keeps the table contents | `make check-table-reset`: 64 writes at eight offsets of `rst_n`, no table pin moves between edges; before the repair and on the mutant, 64 pin changes between edges | 3210782; own checks 39fc3ed |
+| Table pins in reset | *Zurna-HAG interface*, Resets: `rst_n` keeps the table contents | `make check-table-reset`: 64 writes at eight offsets of `rst_n`, no table pin moves between edges in zero-delay simulation; before the repair and on the mutant, 64 pin changes between edges. Not met on the layout: the reset still reached the table pins through clear pins, untimed (release 1.4) | 3210782; own checks 39fc3ed |
 | `output_peak` | register at 0x0028 | the phase of `test=limits` passes, and fails on release 1.1's RTL with 7 errors at 0x0028 | 200a82f |
 | Core clock, setup | 7.8125 ns (128 MHz) | +0.148 ns sign-off (+0.064 ns flow); slack 39 of 39 items met, every mode and corner | sign-off 39fc3ed; flow 30ff31d |
 | Hold, fast corner | met; SRAM inputs and the SRAM clock lead above 0.1 ns | +0.125 ns sign-off in both modes, so every SRAM input is at least 0.125 ns; SRAM clock lead 0.153 to 0.217 ns at fast, 0.396 to 0.516 ns at slow (`check_clocks.py`) | sign-off 39fc3ed; flow 30ff31d |
@@ -143,6 +239,10 @@ unflagged hits.
 
 Open:
 
+- **Table reset on the layout.** Found after the release: the table reset
+  still reached the table macros' pins through the registers' clear pins, on
+  paths that no check timed, up to 3.3 ns after the next edge's setup limit
+  at the slow corner. Release 1.4 repairs it.
 - **Synthesis.** One clean CI clone of 5249143 synthesized another netlist
   from the same inputs (144,479 cells), and that layout missed the SRAM clock
   lead; twelve later syntheses gave the release netlist (runs/012). The cause
@@ -472,7 +572,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the counter saturation, table reset and out-of-order expiry checks, the flow at full size through routing, the project's own checks on the final layout, the hand-off views, the early sign-off and the sign-off's layout and slack checks. Steps run side by side, each with its log in `build/ci` (runs/012) |
+| `bash .ci/run` | The test command: sign-off function checks with coverage and mutants, the counter saturation, table reset and out-of-order expiry checks, the flow at full size through routing, the project's own checks on the final layout (the table reset timing among them), the hand-off views, the early sign-off and the sign-off's layout and slack checks. Steps run side by side, each with its log in `build/ci` (runs/012) |
 | `make cases` | Writes the testbench cases from the reference model |
 | `make bench-verilator` | Runs the twelve testbench runs in Verilator |
 | `make synth` | Synthesizes on the approved library |
@@ -485,6 +585,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 | `make check-antenna` | Antenna ratios of the final GDS layer by layer, after its test layout (`make check-antenna-case`) |
 | `make check-counter-saturation` | Counter saturation on the RTL and on three copies with a broken stop condition |
 | `make check-table-reset` | The table macros' pins move only at clock edges while `rst_n` asserts during table writes, on the RTL and on a mutant |
+| `make check-table-reset-timing` | Times the table reset into the table macros on the final layout at both corners, with the registers' clear arcs timed, and fails on negative slack or on any path from a reset port through a clear pin |
 | `make check-out-of-order-expiry` | No point is flagged after the tile time moves past 2^39 ticks in a pause, on the RTL and on a mutant |
 | `make check-merge-node-equiv` | Proves the merge node equal at its outputs to the node of release 1.0, and fails on a copy with the bound a cycle late |
 | `make handoff` | Hand-off views into `build/handoff`; `make views` copies the committed ones into `views/`, `make handoff-check` compares them with the layout |
@@ -502,7 +603,7 @@ that `tools/README.rst` names with their versions and the step each runs.
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model, generated cases |
 | `tests/` | Own test layouts, the counter saturation, table reset and out-of-order expiry testbenches, and the sign-off's planted fault |
 | `constraints/` | SDC for each mode and for the flow |
-| `flow/` | Floorplan, pins, macros, grid, scan, placement, spare cells, clock tree, routing, ECO, final and hand-off scripts |
+| `flow/` | Floorplan, pins, macros, grid, scan, placement, spare cells, clock tree, routing, ECO, final and hand-off scripts, and the table reset timing check |
 | `eco/` | The RTL and test patches of the release 1.2 ECO, which runs at commit 98935d4 |
 | `scripts/` | Library derivation, checks, GDS merge, abstract and pin order |
 | `views/` | Committed hand-off views (generated by `make views`) |
