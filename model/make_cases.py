@@ -1492,6 +1492,35 @@ def start_terms(case, rng, pixels, start):
     case.flags = 0
 
 
+# The newest sync time is that of the newest sync sampled since rst_n, and
+# before any sync no kept time expires (Zurna-HAG interface, Kept times). So a
+# trigger sampled between a core reset and the first sync after it counts,
+# whatever its epoch. Each phase sends one such trigger, syncs every chain
+# TRIGGER_LEAD cycles later in the trigger's epoch, and then sends a hit on
+# each chain, each of which must pair with the trigger. The triggers lie 2 and
+# 7 epochs before epoch 0 (epochs 14 and 9), the nearest and the farthest gap
+# at which a newest sync time of epoch 0 would expire them.
+TRIGGER_LEAD = 30
+
+
+def trigger_before_sync(case, rng, pixels, start):
+    """A trigger after a core reset and before the first sync, then a hit on every chain after it"""
+    epoch = start >> 36
+    jumps_begin(case, f"trigger in epoch {epoch:#x} after a core reset, before the first sync")
+    settings(case, chain_enable=0)
+    origin = start - case.cycle
+    case.trigger(tile_clock(origin, case))
+    case.wait(TRIGGER_LEAD)
+    sync_all(case, rng, origin)
+    case.wait(10)
+    case.latency = (LONE_LATENCY, LONE_LATENCY + 5)
+    for chain in range(CHAINS):
+        hit(case, chain, tile_clock(origin, case), rng.randrange(256), pixels[chain][chain % 6])
+        case.wait(1)
+    case.latency = (0, 0)
+    case.flags = 0
+
+
 # The stream leaves chain 5 out, so that 15 chains take turns and the 30 hits
 # sent past the output stage's depth are two on each.
 STREAM_CHAINS = [chain for chain in range(CHAINS) if chain != 5]
@@ -1690,6 +1719,9 @@ def limits():
     jumps_quiet_chain(case, rng, pixels, 0xC8_0000_0000)
     jumps_resuming_chain(case, rng, pixels, 0x68_0000_0000)
     start_terms(case, rng, pixels, 0x28_0000_0000)
+    count_before_resets(case)
+    trigger_before_sync(case, rng, pixels, 0xE4_0000_0000)
+    trigger_before_sync(case, rng, pixels, 0x94_0000_0000)
 
     check_within_contract(case, range(CHAINS))
     case.finish()
