@@ -681,6 +681,44 @@ Results at commit 200a82f:
      - Fails, ``150 errors``, every point of the second burst flagged
      - Pass, 300 of 300 points unflagged; the mutant fails with 150 errors
 
+**Triggers before the first sync after a core reset.** A core reset clears
+the epoch of the newest sync time to 0 and its valid bit, and until the next
+sync no kept time expires (*Zurna-HAG interface*, Kept times). None of the
+scenarios above sends a trigger between a core reset and the next sync, so a
+valid bit that kept its value through the reset passed every run: with
+``now_valid <= 1'b0;`` removed from the reset branch in ``zurna_hag``, a
+trigger of epoch 9 to 14 sampled before the next sync expires at once against
+epoch 0. The other kept times are cleared by the same reset and are set again
+only from hits that are not time-faulted, and a hit is time-faulted until a
+sync gives its chain a reference, and that sync also sets the valid bit, so
+only a trigger can show the fault. Two phases at the end of ``test=limits`` (commit 80cff50) each start
+from a core reset, send one trigger, sync every chain 30 cycles later in the
+trigger's epoch, and send one hit on each chain 44 to 59 ticks after the
+trigger. Every point must pair with the trigger: drift and depth 44 to 59, no
+flag. The triggers lie in epochs 14 and 9, 2 and 7 epochs before epoch 0, the
+nearest and the farthest gap that expires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run at commit 80cff50
+     - ``test=limits`` of the commit before
+     - ``test=limits`` with the two phases
+   * - RTL, Verilator
+     - Pass
+     - Pass; also four-state and from three random start states
+       (``bench-fourstate``, ``bench-random``)
+   * - RTL with line 164 of ``rtl/zurna_hag.sv`` removed, Verilator
+     - Pass, and the other eleven runs pass
+     - Fails, 32 errors, every point of both phases flagged ``no_trigger``
+       with drift and depth 0: ``point 18511 is
+       400000000000000004402fe40000002c, expected
+       00000002c00002c004402fe40000002c``
+
+The counters are read before the first phase's reset, so the counts of the
+start-term phase are still checked. The other eleven cases regenerate byte
+for byte.
+
 Table pins in reset
 -------------------
 
