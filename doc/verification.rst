@@ -198,7 +198,10 @@ Results
 On the final layout of release 1.4 (the sources of commit 2d4a767), in ``make
 -k -j2 signoff THREADS=4`` from a clean checkout of commit 0157fe9, beside the
 sign-off with ``--record`` (runs/016), every check passed (``own checks
-failed: none``), and again in the release run at commit 9608c53:
+failed: none``), and again in the release run at commit 9608c53. The record
+and release runs at commits 80cff50 and bc7870f (runs/017), on the same
+layout built anew in another clean checkout, gave the same results, but
+for ``equiv-final``, which took 53 s there:
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +402,9 @@ names the same five survivors, 25 and 100 under new numbers, and two new ones:
      - Equivalent within the register protocol, see below
 
 The record and release runs of release 1.4 (commits 0157fe9 and 9608c53)
-catch 27 of 30 and 17 of 20 in control logic.
+catch 27 of 30 and 17 of 20 in control logic, and so do the record and
+release runs with the trigger phases of ``test=limits`` (commits 80cff50 and
+bc7870f), with the same survivors.
 
 **Lost resets.** Each of the two registers is loaded at every ``clk`` edge
 from registers or inputs that are themselves held in reset (the chain events

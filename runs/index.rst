@@ -34,7 +34,10 @@ rules on its GDS ran at af532de (862 rules, 0 markers), and CI at 95fcda1
 passed 20 of 20 steps in 22 minutes; neither has a row (runs/015). From run
 25 on, the rows are those of release 1.4, the synchronous table reset
 (runs/016); run 26 wrote the ``zurna_hag`` rows of ``signoff.csv`` that run
-27 was held to. Its extra DRC rules and CI have no row (runs/016).
+27 was held to. Its extra DRC rules and CI have no row (runs/016). Runs 28
+and 29 sign release 1.4 off again with two more phases in ``test=limits``,
+on its layout built anew in a clean clone; run 28 wrote the same 19 figures,
+so ``signoff.csv`` is unchanged (runs/017).
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +340,29 @@ passed 20 of 20 steps in 22 minutes; neither has a row (runs/015). From run
      -
      - Release run of release 1.4 (runs/016): SIGNOFF PASS with the release
        bars, 32 checks, record 21 of 21; own checks failed: none
+   * - 28
+     - 80cff50 (layout of run 25, built anew)
+     - sign-off
+     - 145,862
+     - +0.270 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 167
+     - 0
+     - 4,369,860
+     - Record run of release 1.4 with the trigger phases of ``test=limits``
+       (runs/017): SIGNOFF PASS, 31 checks, the same 19 figures as run 26;
+       own checks failed: none
+   * - 29
+     - bc7870f (layout of run 28)
+     - sign-off
+     - 145,862
+     - +0.270 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 167
+     - 0
+     -
+     - Release run of release 1.4 with the trigger phases (runs/017): SIGNOFF
+       PASS with the release bars, 32 checks, record 21 of 21; own checks
+       failed: none

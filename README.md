@@ -12,8 +12,8 @@ and sends 128-bit space points to the uplink framer. It is one flat block,
 *The routed layout of release 1.4, the sources of commit 2d4a767, without rails and vias (`make picture-final`).*
 
 The block is **released as 1.4**, signed off with the release bars at commit
-9608c53 (runs/016). Release 1.4 is release 1.3 with one repair, laid out anew
-from the sources:
+bc7870f (runs/017), and first at 9608c53 (runs/016). Release 1.4 is release
+1.3 with one repair, laid out anew from the sources:
 
 - **Table pins move only on timed paths.** The registers that form the table
   macros' enable, write enable, read enable and address take the table reset
@@ -24,6 +24,11 @@ from the sources:
   write another table word. `core_request`, which the core reset clears
   between edges, now reaches the table request through a register of its own
   (*Zurna-HAG specification*, Clocks and resets).
+
+Since the first sign-off, `test=limits` also sends a trigger between a core
+reset and the next sync, which a valid bit of the newest sync time kept
+through the reset would expire (*Zurna-HAG verification*, Tests of kept
+times). The design and the layout did not change.
 
 `make` builds release 1.4. The outline, the pins and the pin order are those
 of releases 1.1 to 1.3, and the abstract differs from theirs only in the
@@ -38,7 +43,7 @@ notes*, Release 1.4).
 | 1.1 | 1311f2f (sign-off), c8c8294 (layout), 9647159 (RTL) | 2131.68 x 3167.64 (6,752,395 um2) | 2,748,747 um2 | 144,858 | +0.272 ns | +0.113 ns | 92.5 mW |
 | 1.2 | 98935d4 (sign-off), ECO on the layout of c8c8294 | the same | 1.1's, with 4,387 cells added (3,822 of them spare and tie cells) and 178 removed | 144,656 | +0.261 ns | +0.113 ns | 92.6 mW |
 | 1.3 | fd3f106 (sign-off), 30ff31d (layout) | the same | 2,760,786 um2 | 145,446 | +0.148 ns | +0.125 ns | 95.2 mW |
-| 1.4 | 9608c53 (sign-off), 2d4a767 (layout sources) | the same | 2,762,698 um2 | 145,862 | +0.270 ns | +0.113 ns | 95.2 mW |
+| 1.4 | bc7870f (sign-off; first 9608c53), 2d4a767 (layout sources) | the same | 2,762,698 um2 | 145,862 | +0.270 ns | +0.113 ns | 95.2 mW |
 
 Cell area counts every flop as the scan flop that replaces it, as *Zurna-HAG
 floorplan* does. Slack is setup at the slow corner and hold at the fast
@@ -75,7 +80,11 @@ To rebuild each release, work in a clean checkout beside the locked limits:
 
 Figures are from the runs named in the last column: the record run at
 0157fe9 and the release run at 9608c53 (runs/016), both on the layout of the
-sources of commit 2d4a767, and the flow's own reports of that layout. Timing
+sources of commit 2d4a767, and the flow's own reports of that layout. The
+record run at 80cff50 and the release run at bc7870f, with the trigger phases
+of `test=limits` and the same layout built anew in another clean checkout,
+gave the same 19 recorded figures, the same flow figures and the same own
+check results (runs/017). Timing
 is at the slow corner in the functional mode unless named, with 5% derates and
 0.23 ns setup uncertainty.
 
@@ -83,7 +92,8 @@ is at the slow corner in the functional mode unless named, with 5% derates and
 |---|---|---|---|
 | Table pins in reset | *Zurna-HAG interface*, Resets: `rst_n` keeps the table contents | `make check-table-reset-timing`, both corners, clear arcs timed: 229 registers reached synchronously, no path through a clear pin or from a reset port into the table macros or their drivers, worst +0.670 ns setup (slow) and +0.211 ns hold (fast) into the macros; on the layout of release 1.3 it fails (-3.346 ns through clear arcs, 50 paths from `rst_n`). `make check-table-reset`: no table pin moves between edges, and its mutant with clear pins fails with 64 | own checks 0157fe9 and 9608c53 |
 | Start term | *Zurna-HAG interface*, Bound | the start-term phase of `test=limits` passes, and fails with 2 errors on mutant 29 | 0157fe9 |
-| Kept times, `output_peak` | as release 1.3 | `test=limits`, `test=counters` and `make check-out-of-order-expiry` pass | 0157fe9 |
+| Kept times, `output_peak` | as release 1.3 | `test=limits`, `test=counters` and `make check-out-of-order-expiry` pass | 0157fe9; 80cff50 |
+| Triggers after a core reset | *Zurna-HAG interface*, Kept times: no kept time expires before the first sync since `rst_n` | the trigger phases of `test=limits` pass, and fail with 32 errors when `now_valid` keeps its value through the core reset | 80cff50 |
 | Core clock, setup | 7.8125 ns (128 MHz) | +0.270 ns sign-off (+0.102 ns flow); slack 39 of 39 items met, every mode and corner | sign-off 0157fe9; flow 2d4a767 |
 | Hold, fast corner | met; SRAM inputs and the SRAM clock lead above 0.1 ns | +0.113 ns sign-off in both modes, so every SRAM input is at least 0.113 ns; SRAM clock lead 0.147 to 0.192 ns at fast, 0.386 to 0.460 ns at slow (`check_clocks.py`) | sign-off 0157fe9; flow 2d4a767 |
 | Shift mode | 40 ns | setup +1.378 ns at slow, hold +0.113 ns at fast (sign-off) | 0157fe9 |
@@ -98,7 +108,7 @@ is at the slow corner in the functional mode unless named, with 5% derates and
 | Routing, antennas | clean | 0 router violations, routing 6 of 6, antenna pass; own antenna check of the GDS 0 items; 167 global-route edges over their adjusted capacity, none short of real tracks | 0157fe9; flow 2d4a767 |
 | DRC, LVS | clean | DRC 3 of 3 with the main rules, LVS 11 of 11, SRAMs as black boxes; the kit's extra rules in a run of their own: 862 rules, 0 markers | 0157fe9; extra rules e728813 |
 | Equivalence | RTL to netlist to layout | sign-off `rtl` 6 of 6 and `equiv` 6 of 6; own check of the final netlist equivalent in 42 s | 0157fe9 |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.2% branches; 27 of 30 and 17 of 20 | 0157fe9 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 98.2% branches; 27 of 30 and 17 of 20 | 0157fe9; 80cff50 |
 | Scan | every chain shifts | 32 chains pass, core chains of 828 or 829 flops | 0157fe9 |
 | Hand-off views | rebuilt from the layout | sign-off rebuilt 6 of 6 against `views/`; pins equal to the DEF's, pin order as release 1.1's; setup and hold arcs within 0.02 ps, clock to output within 10.08 ps of flat timing | 0157fe9 |
 
@@ -118,13 +128,25 @@ is at the slow corner in the functional mode unless named, with 5% derates and
   levels not applicable, own checks failed: none, 35 minutes.
 - **Own checks,** in both runs: those of release 1.3 and the new table reset
   timing on the final layout (`make check-table-reset-timing`).
+- **Trigger phases:** two phases at the end of `test=limits` (80cff50) send
+  a trigger after a core reset and before the first sync, in epochs 14 and
+  9, and a hit on every chain after the sync; every point must pair with the
+  trigger. The RTL passes in Verilator, in four states and from three random
+  start states; the RTL with the reset of `now_valid` removed, which passed
+  every earlier test, fails with 32 errors (runs/017).
+- **Record and sign-off again:** the same commands in another clean checkout,
+  with the layout built from synthesis on: `--record` at 80cff50, SIGNOFF
+  PASS, 31 checks passed, the same 19 figures, so `runs/signoff.csv` is
+  unchanged, own checks failed: none, 78 minutes; `--release` at bc7870f,
+  SIGNOFF PASS, 32 checks passed, record 21 of 21, own checks failed: none, 50 minutes.
 - **The kit's extra DRC rules,** in a run of their own (`make
   signoff-extra-rules SIGNOFF_FLAGS="-j 2"`, `--only drc` of the copy of the
-  configuration with `extra_rules` set), on the GDS of the same layout built
-  in this checkout, beside the record and release runs and CI: 862 rules, 0
+  configuration with `extra_rules` set), at e728813 on the GDS of the same
+  layout, beside the first record and release runs and CI: 862 rules, 0
   markers, SRAMs as black boxes, density not run, 156 minutes. That GDS
-  differs from the signed-off one only in the time stamps of its library and
-  cell headers (runs/016).
+  differs from the one signed off at 9608c53 only in the time stamps of its
+  library and cell headers (runs/016). They were not run again for the
+  trigger phases, which change no layout.
 
 Closed for release 1.4: the table reset taken synchronously by every register
 that forms the table macros' pins, and `core_request` registered before it
@@ -136,7 +158,8 @@ survivor 29; the new layout in the outline, pins and pin order of release 1.1;
 the views at 1.4; the record and release runs with the own checks; and CI
 within its aim of 30 minutes, 21 of 21 steps in 23 minutes on a clean
 checkout of 079f9be with an empty HOME, its layout byte for byte the release
-one (runs/016).
+one (runs/016); since then, the trigger phases of `test=limits`, with the
+record and release runs at 80cff50 and bc7870f (runs/017).
 
 Open:
 
@@ -144,9 +167,10 @@ Open:
   from the same inputs (144,479 cells), and that layout missed the SRAM clock
   lead; later syntheses, and the clean checkout of release 1.4, gave the
   netlist of their sources (runs/012). The cause was not found.
-- **Bench time.** The twelve runs take 34.8 s together in Verilator here
-  (33.6 s of simulation in the sign-off), against the sign-off's guidance of
-  40 s for gate-level and mutant runs.
+- **Bench time.** The twelve runs took 38.9 s of simulation in the sign-off
+  at 80cff50 and 29.7 s at bc7870f, on the machine of runs/017 (33.6 s at
+  0157fe9 on the earlier one), against the sign-off's guidance of 40 s for
+  gate-level and mutant runs.
 - **Kept-time tests and expiry,** as in release 1.3: scenario B is judged by
   the latency after each move, hits that wait inside the block while the tile
   time moves by 2^39 ticks are compared as they are, and a sync that moves the
