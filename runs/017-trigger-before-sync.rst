@@ -116,3 +116,24 @@ Not run
 The kit's extra DRC rules were not run again. They read the GDS, and this
 work changes only the testbench and its cases; the sign-off's DRC and LVS
 with the main rules ran in both runs above.
+
+CI
+--
+
+A clean clone of 7b22ceb ran ``.ci/run`` with an empty HOME on this machine,
+with nothing else running. Its final DEF and synthesized netlist are byte for
+byte those of the record and release runs.
+
+.. code-block:: text
+
+   08:10:39 passed  flow in 502 s
+   08:12:40 passed  signoff function in 671 s
+   08:17:00 passed  signoff early in 883 s
+   08:31:47 passed  signoff layout in 1268 s
+   08:31:47 memory: 46.4 GB available at the start, 31.6 GB at least, 15.1 GB in CI at most
+   ci: 21 passed, 0 failed
+
+It took 30 minutes and 19 s (1,819 s), 19 s over CI's aim of 30 minutes,
+against 23 minutes for the same steps on the earlier machine (runs/016). The
+function checks alone took 671 s here against 506 s there. Why this machine
+is slower was not looked into.

@@ -82,11 +82,11 @@ Figures are from the runs named in the last column: the record run at
 0157fe9 and the release run at 9608c53 (runs/016), both on the layout of the
 sources of commit 2d4a767, and the flow's own reports of that layout. The
 record run at 80cff50 and the release run at bc7870f, with the trigger phases
-of `test=limits` and the same layout built anew in another clean checkout,
-gave the same 19 recorded figures, the same flow figures and the same own
-check results (runs/017). Timing
-is at the slow corner in the functional mode unless named, with 5% derates and
-0.23 ns setup uncertainty.
+of `test=limits` and the layout built anew from the same sources in another
+clean checkout, gave the same 19 recorded figures, the same flow figures, the
+same views and the same own check results, but for the equivalence check's
+run time (runs/017). Timing is at the slow corner in the functional mode
+unless named, with 5% derates and 0.23 ns setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -138,7 +138,8 @@ is at the slow corner in the functional mode unless named, with 5% derates and
   with the layout built from synthesis on: `--record` at 80cff50, SIGNOFF
   PASS, 31 checks passed, the same 19 figures, so `runs/signoff.csv` is
   unchanged, own checks failed: none, 78 minutes; `--release` at bc7870f,
-  SIGNOFF PASS, 32 checks passed, record 21 of 21, own checks failed: none, 50 minutes.
+  SIGNOFF PASS, 32 checks passed, record 21 of 21, own checks failed: none,
+  50 minutes.
 - **The kit's extra DRC rules,** in a run of their own (`make
   signoff-extra-rules SIGNOFF_FLAGS="-j 2"`, `--only drc` of the copy of the
   configuration with `extra_rules` set), at e728813 on the GDS of the same
@@ -159,7 +160,9 @@ the views at 1.4; the record and release runs with the own checks; and CI
 within its aim of 30 minutes, 21 of 21 steps in 23 minutes on a clean
 checkout of 079f9be with an empty HOME, its layout byte for byte the release
 one (runs/016); since then, the trigger phases of `test=limits`, with the
-record and release runs at 80cff50 and bc7870f (runs/017).
+record and release runs at 80cff50 and bc7870f, and CI on a clean checkout
+of 7b22ceb with an empty HOME, 21 of 21 steps in 30 minutes and 19 s, its
+layout byte for byte the release one (runs/017).
 
 Open:
 
@@ -167,6 +170,9 @@ Open:
   from the same inputs (144,479 cells), and that layout missed the SRAM clock
   lead; later syntheses, and the clean checkout of release 1.4, gave the
   netlist of their sources (runs/012). The cause was not found.
+- **CI time.** On the machine of runs/017, CI took 1,819 s, 19 s over its
+  aim of 30 minutes, against 23 minutes on the earlier machine; the cause
+  was not looked into.
 - **Bench time.** The twelve runs took 38.9 s of simulation in the sign-off
   at 80cff50 and 29.7 s at bc7870f, on the machine of runs/017 (33.6 s at
   0157fe9 on the earlier one), against the sign-off's guidance of 40 s for
